@@ -1,0 +1,493 @@
+Hornshark-RSS specification
+============================
+
+Hornshark-RSS is the relay-queue scheduler of one plane of a rotor-switched
+fabric chip. It holds cell descriptors in per-destination queues, exchanges
+offers and accepts with the eight racks that the plane's rotors connect in the
+current slot, and feeds the eight uplinks with relay, direct and granted
+indirect traffic. The chip carries two copies, one per plane. The block is one
+flat level, ``rss``, in ASAP7 at 850 MHz for a ten-year, 100 C grade, with eight
+``fakeram7_256x34`` macros.
+
+The scheme is the two-stage load-balanced switch of *Load balanced
+Birkhoff-von Neumann switches, part I: one-stage buffering* (Sections 2 and 6):
+traffic for a rack that is not connected is spread over the current neighbors,
+each of which holds it in a per-destination relay queue and delivers it in its
+own slot with that destination.
+
+What is visible at the ports and registers is defined in
+:doc:`interface`. This document gives the behaviour behind it, the
+microarchitecture, the sizes and margins, and the physical plan.
+
+Parameters
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Value
+     - Meaning
+   * - ``RACKS``
+     - 64 (48, 56 or 64 allowed)
+     - destinations tracked
+   * - ``D``
+     - ``RACKS/8``
+     - destinations per bank, and slots per schedule cycle
+   * - uplinks
+     - 8
+     - one per rotor of the plane
+   * - queue depth
+     - 16
+     - one local and one relay queue per destination
+   * - descriptor
+     - 34 bits
+     - buffer handle [33:16], length [15:8], flow hash [7:0], carried opaquely
+   * - uplink word
+     - 48 bits
+     - a descriptor or a control word
+
+Destination ``d`` lives in bank ``d / D`` at row ``d % D``. Queue ``q`` (0
+local, 1 relay), entry ``i`` of that row sits at SRAM address
+``{row[2:0], q, i[3:0]}``. With ``D`` below 8 the upper rows of each SRAM are
+unused.
+
+Schedule
+--------
+
+The rack number ``R`` and the enable are registers. ``slot_pulse`` carries
+``slot_id``, the global slot number modulo ``D``. In slot ``s`` uplink ``u``
+is connected to
+
+    neighbor(u, s) = (D*u + s - R) mod RACKS
+
+The pairing is symmetric, because the neighbor computes ``R`` for the same
+``u`` and ``s``. Every pair of racks meets once in ``D`` slots. In the one slot
+of each cycle where ``(s - 2R) mod D`` is zero, one uplink meets the rack
+itself. That uplink, the *self uplink*, is idle for the slot: it sends nothing,
+and words that it receives are handled as on any other uplink.
+
+The neighbor of uplink ``u`` lies in bank ``(u + k) mod 8`` with
+``k = ((s - R) mod RACKS) / D``, so the eight neighbors always fall in eight
+different banks, and relay and direct traffic of all eight uplinks needs the
+single cyclic shift ``k`` between banks and uplinks.
+
+Slot timing
+-----------
+
+``slot_pulse`` is a one-cycle strobe. Let ``P`` be the cycle in which it is
+high. The port register samples it at the end of ``P``, the slot sequencer
+computes the new slot in ``P+1``, and every unit sees the internal strobe
+``slot_start`` in cycle ``P+2``. At the uplink ports the new slot begins in
+cycle ``P+3``: a word transferred on ``up_tx`` or ``up_rx`` up to ``P+2``
+belongs to the old slot and the old neighbor, and from ``P+3`` on to the new
+one. The first offer word of the slot can appear on ``up_tx`` from ``P+4`` on.
+
+Slots are 40 to 100 cycles long. The block is not specified for a pulse less
+than 40 cycles after the previous one. A pulse that arrives while the enable
+is off is ignored. The first pulse after the enable rises starts the first
+slot. Until then no uplink is connected.
+
+Uplink words
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Type [47:46]
+     - Word
+     - Fields
+   * - 00
+     - descriptor
+     - destination [45:40], sender's slot [39:37], zero [36:34], descriptor [33:0]
+   * - 01
+     - offer
+     - slot [45:43], bank [42:40], ``D`` five-bit counts [39:0], row ``r`` in [5r+4:5r]
+   * - 10
+     - accept
+     - slot [45:43], bank [42:40], ``D`` five-bit grants [39:0], row ``r`` in [5r+4:5r]
+   * - 11
+     - link credit
+     - slot [45:43], zero [42:4], delivery credits [3:0]
+
+Unused bits are sent as zero and ignored on receipt. A received descriptor
+whose destination is ``R`` is a *delivery*. Any other received descriptor is a
+*relay* descriptor, which the block stores in the relay queue of its
+destination. A descriptor that the block sends to its neighbor ``N`` with
+destination ``N`` is of the delivery class at the receiver, and one with any
+other destination is of the relay class.
+
+Slot exchange
+-------------
+
+Offers
+   In each slot every connected uplink sends eight offer words, bank 0 first.
+   The count for destination ``d`` is the occupancy of local queue ``d`` as
+   counted at the enqueue port (see `Local enqueue`_) in the cycle of
+   ``slot_start``, and zero where ``d`` is a current neighbor or ``d`` is
+   ``R``. Every connected uplink carries the same eight words.
+
+Offer receipt
+   An offer word is kept when its slot is the current or the next slot, and
+   is otherwise dropped and counted. Each uplink keeps one word per bank. A
+   word of the next slot, from a neighbor whose pulse leads, is kept and used
+   once the local slot has advanced.
+
+Grants
+   The grant engine handles one bank a cycle, in bank order. It starts bank
+   ``b`` as soon as the word of bank ``b`` of the current slot is present from
+   every connected uplink, or once ``DEADLINE`` cycles have passed since
+   ``slot_start``, whichever comes first. A missing word counts as eight zero
+   offers, and each missing word is counted. For each destination ``d`` of the
+   bank, in uplink order,
+
+       free = max(0, 16 - occupancy[d] - reserved_previous[d])
+
+       g[u] = min(offer[u][d], free, CAP) for a connected uplink, else 0
+
+       free = free - g[u]
+
+   ``CAP`` is a register, 2 after reset. Without the cap a backlogged first
+   neighbor would take all free space, and relay enqueue would then enter
+   through one uplink only. The total ``G[d]`` becomes the reservation of the
+   current slot for ``d``.
+
+Accepts
+   For each bank, the grant engine sends accept word ``b`` on every connected
+   uplink, holding the grants ``g[u]`` of that uplink, zero grants included.
+
+Relay occupancy and reservations
+   The relay occupancy of ``d`` counts a relay descriptor from the cycle its
+   uplink accepts it at ``up_rx``, not from its SRAM write, and falls when a
+   descriptor of the relay queue is accepted at ``up_tx``, or when a relay
+   descriptor is dropped at its bank because the queue is full. Reservations
+   are kept for two slots. A relay descriptor consumes one reservation of its
+   destination in the slot named by its sender's slot field, when that slot is
+   the current or the previous one and its reservation is above zero. When
+   the grants of slot ``s`` are computed, the reservations left from slot
+   ``s-2`` are released and the new totals take their place. ``free`` above
+   subtracts the reservations left from slot ``s-1``.
+
+   A descriptor that arrives after its reservation was released still finds
+   space, because the reservation covered it until then. A descriptor sent
+   without a grant is stored while its queue has space, and is dropped and
+   counted otherwise. The queue never overflows and no stored descriptor is
+   overwritten.
+
+Credits
+   An accept word of the current slot received on uplink ``u`` sets the
+   credits of ``u`` for the eight destinations of its bank. An accept word of
+   any other slot is dropped and counted. Each indirect descriptor sent on
+   ``u`` for destination ``d`` uses one credit of ``(u, d)``. Credits lapse at
+   ``slot_start``.
+
+Exchange latency
+   Latency is counted from the cycle in which the last offer word of the slot
+   is accepted at any ``up_rx`` port to the cycle in which the first accept
+   word of the slot is presented at each connected ``up_tx`` port. It is at
+   most 12 cycles without contention, that is with every ``up_tx_ready`` high
+   and the neighbors' offers arriving within the deadline. The derivation is
+   in `Pipeline and latency`_.
+
+Link credits for deliveries
+---------------------------
+
+Deliveries leave through the two-lane delivery port, which the buffer manager
+may stop. Each uplink slice holds a four-entry delivery FIFO. So that a full
+delivery FIFO never stops ``up_rx`` for control words and relay descriptors,
+the sender of a delivery-class descriptor needs a link credit from the
+receiver.
+
+- The sender's credit count for an uplink is zero at ``slot_start``, rises
+  by the credits of each link-credit word of the current slot received on that
+  uplink, and falls by one for each delivery-class descriptor sent. A
+  delivery-class descriptor waits at the head of the uplink's transmit buffer
+  until a credit is there. A link-credit word of the next slot is kept and
+  applied at ``slot_start``, and one of any other slot is dropped and counted.
+- The receiver promises credits to the current neighbor: at any time
+  ``4 - fifo_entries - promised - promised_previous`` more, sent in one word
+  when that is above zero and the uplink has no offer or accept word to send.
+  ``promised`` falls by one for each delivery that arrives with the current
+  slot in its slot field, and ``promised_previous``, taken over from
+  ``promised`` at ``slot_start``, falls for each delivery with the previous
+  slot and is cleared 16 cycles after ``slot_start``.
+
+A sender that ignores the credits still loses nothing: ``up_rx_ready`` then
+falls while the FIFO is full.
+
+Queue banks
+-----------
+
+Each bank holds the local and relay queues of its ``D`` destinations in one
+``fakeram7_256x34``, with head, tail and counts in flops.
+
+.. list-table:: Per-queue state
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Meaning
+   * - ``head``
+     - 4
+     - oldest entry not yet accepted at ``up_tx``
+   * - ``tail``
+     - 4
+     - next entry to write
+   * - ``count``
+     - 5
+     - written and not yet accepted
+   * - ``unread``
+     - 5
+     - written and not yet read
+   * - ``rd``
+     - 4
+     - next entry to read
+   * - ``owner``
+     - 3
+     - uplink whose reads are in flight, valid while ``count > unread``
+
+The single SRAM port serves one access a cycle. A read that the dequeue
+network starts is never refused, so the shift that went with it stays valid.
+Writes wait in a two-entry write buffer and take every cycle without a read.
+A bank with a write that has waited two cycles, or with a full buffer, asks
+the dequeue network to leave it out (``write_demand``), which bounds the wait
+of a write to about four cycles.
+
+A relay write into a queue whose ``count`` is 16 is dropped and counted. A
+local write always finds space, because the enqueue port admits no descriptor
+to a full local queue.
+
+A read never overtakes a pending write of its queue, because only written
+entries (``unread``) can be read.
+
+Dequeue
+-------
+
+Speculative reads
+   A read takes the entry at ``rd`` and lowers ``unread``. ``head`` and
+   ``count`` move only when the word is accepted at ``up_tx``. A queue is read
+   by one uplink at a time. Another uplink may read it only once none of the
+   owner's words is in flight (``count == unread``), so words of one queue are
+   accepted in the order they were read.
+
+Slot boundary
+   At ``slot_start`` every word of the old slot in the read pipeline or in a
+   transmit buffer is discarded. Each read carries the slot epoch bit, and a
+   transmit slice drops a word whose epoch is not the current one. The banks
+   wait until every acceptance from before the slot boundary has reached
+   them, then return ``rd`` to ``head`` and ``unread`` to ``count``, and
+   release the owners. This happens in cycle ``slot_start + 4``, and the
+   dequeue network starts no read from ``slot_start`` to ``slot_start + 4``.
+   Waiting avoids a case where an acceptance still on its way moves ``head``
+   after the rewind and one descriptor is sent twice while the next is lost.
+
+Shift choice
+   The network connects uplink ``u`` to bank ``(u + j) mod 8`` for the shift
+   ``j`` chosen in each cycle. Relay and direct traffic need ``j = k``; indirect
+   traffic for a destination in bank ``b`` needs ``j = (b - u) mod 8``. The
+   network chooses ``k`` whenever some connected uplink with room in its
+   transmit buffer has relay or direct work, and otherwise the shift with the
+   most banks that have indirect work, ties broken by a rotating priority. It
+   leaves out banks that asked for a write and uplinks without room. In a bank
+   with ``j = k`` the uplink's relay queue for its neighbor goes first, then
+   its local queue. In a bank with another shift the lowest row with a credit
+   and a readable local queue is read. A cyclic shift never connects two
+   uplinks to one bank, so reads never collide.
+
+Transmit order
+   Each uplink sends offer words first, then accept words, then link-credit
+   words, then descriptors in the order read.
+
+Local enqueue
+-------------
+
+The enqueue port counts the occupancy of each local queue from acceptance at
+the port to acceptance at ``up_tx``. A descriptor for a queue whose count is
+16 waits in the port with ``enq_ready`` low, and none is overwritten or
+dropped. ``enq_full[d]`` is high while the count of ``d`` is 12 or more. The
+margin ``L = 4`` covers the flag's register, the two-entry input buffer and
+one descriptor in flight, so a buffer manager that stops sending to ``d`` in
+the cycle it sees the flag never meets a full queue. A descriptor whose
+destination is ``R`` or is ``RACKS`` or above is dropped and counted.
+
+Delivery
+--------
+
+Each uplink slice puts deliveries into its four-entry delivery FIFO. The
+delivery port merges the eight FIFOs into two lanes by rotating priority,
+because in a uniformly loaded fabric a rack receives as much as it enqueues,
+one descriptor per cycle, and the two lanes leave room for bursts.
+
+Throughput
+----------
+
+The sustained workload runs local and relay enqueue at one descriptor per
+cycle each and delivery at one per cycle, destinations uniform, tx ports
+always ready. Dequeue then carries about two per cycle. A relay queue drains
+only in its destination's slot, at most 16 entries, and one slot in each
+cycle is the rack's own, so relay enqueue of one per cycle needs slots of at
+most ``(RACKS-1)*16/D`` cycles: 125 for 48 racks and 126 for 64. The
+specification's 40 to 100 cycles keep that margin, and the workload uses
+64-cycle slots.
+
+The testbench prints these FIGURE lines over a window that starts after eight
+slots:
+
+.. list-table::
+   :header-rows: 1
+
+   * - FIGURE
+     - Goal
+   * - ``local_enqueue_per_cycle``
+     - at least 1.0
+   * - ``relay_enqueue_per_cycle``
+     - at least 1.0
+   * - ``dequeue_per_cycle``
+     - at least 1.0
+   * - ``exchange_latency_cycles``
+     - at most 12, worst slot and uplink of the run
+   * - ``delivery_per_cycle``
+     - reported
+
+Pipeline and latency
+--------------------
+
+.. list-table:: Grant path, one bank
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+   * - 0
+     - offer word accepted at ``up_rx`` into the port register
+   * - 1
+     - decoded and written into the uplink's offer buffer
+   * - 2
+     - presence bits registered toward the grant engine
+   * - 3
+     - bank chosen, every uplink's word of the bank selected
+   * - 4
+     - offers, occupancy and reservations registered in the grant engine
+   * - 5 to 7
+     - grant chain, uplinks 0 to 2, 3 to 5 and 6 to 7
+   * - 8
+     - accept words registered toward the uplinks
+   * - 9
+     - accept word in the uplink's accept buffer
+   * - 10
+     - accept word in the ``up_tx`` port register
+
+Without contention the offers of one neighbor arrive on consecutive cycles,
+so the word of bank 0 from the last neighbor arrives seven cycles before the
+last word of all, and its accept leaves ten cycles after it arrived. The
+latency is then about three cycles, and at most ten for a neighbor that sends
+all eight words in one burst after the others.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Unit
+     - Content
+   * - ``rss``
+     - top
+     - wiring only
+   * - ``rss_slot``
+     - slot sequencer
+     - slot number, shift ``k``, neighbor table, self uplink, ``slot_start``
+   * - ``rss_uplink`` (x8)
+     - uplink slice
+     - port registers, word decode, relay and delivery FIFOs, offer and accept
+       buffers, link credits, transmit buffer and word mux
+   * - ``rss_enq_xbar``
+     - enqueue crossbar
+     - nine sources to eight bank write ports, one write per bank per cycle
+   * - ``rss_bank`` (x8)
+     - queue bank
+     - SRAM, queue state, credits, port arbitration
+   * - ``rss_deq_net``
+     - dequeue network
+     - shift choice, 8 x 40-bit rotator, read pipeline
+   * - ``rss_grant``
+     - offer/accept engine
+     - grant sequencer and chain, relay occupancy, reservations
+   * - ``rss_local``
+     - buffer manager port
+     - enqueue port, local occupancy, ``enq_full``, offer words, delivery lanes
+   * - ``rss_regs``
+     - core registers
+     - configuration and counters on ``clk``
+   * - ``rss_ahb``
+     - register slave
+     - AHB-Lite on ``hclk``
+   * - ``rss_cdc``
+     - clock crossing
+     - four-phase request and acknowledge, core reset flag
+   * - ``rss_skid``
+     - stream register
+     - two-entry buffer with registered ready
+   * - ``rss_sram``, ``rss_clock_gate``, ``rss_sync``, ``rss_reset``
+     - wrappers
+     - macro, ICG with test enable, two-flop synchroniser, reset pipeline
+
+Every stream between units is a valid/ready pair whose ready is registered,
+with a two-entry buffer at the receiver. An event (arrival, acceptance,
+credit, counter) is a one-cycle strobe with its fields, registered at the
+source.
+
+The kit's simulation model of ``fakeram7_256x34`` ORs each write into the old
+word. The project's own model of the macro (``rtl/fakeram7_256x34_model.v``)
+replaces the word on a write, with the same ports and latency, and serves RTL
+and gate simulation and sign-off.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - ``func``
+     - ``shift``
+   * - core
+     - ``clk``
+     - 1.176 ns, 35 ps setup and 10 ps hold uncertainty
+     - 10 ns
+   * - fabric
+     - ``hclk``
+     - 3.333 ns, 100 ps setup and 10 ps hold uncertainty
+     - 10 ns
+
+The clocks are asynchronous. Resets are synchronous and active low:
+``rst_n`` for ``clk`` and ``hresetn`` for ``hclk``. Each is registered and
+pipelined through ``rss_reset`` on its ungated clock. Every clock gate's
+enable includes its domain's reset, so a reset reaches registers behind an
+idle gate.
+
+Core reset alone
+   No ``up_rx`` or ``enq`` transfer is accepted and no ``up_tx`` or
+   ``dlv`` word is valid. All queues empty, credits, reservations and
+   counters clear, and the configuration returns to its reset values.
+   A flag toward ``hclk`` rises and stays until the AHB side has seen it.
+   An AHB access to a core register that is pending, or starts while the flag
+   is up, ends with the two-cycle ERROR response and may or may not have taken
+   effect. After its reset the core takes a request only once it has seen the
+   request low.
+
+Fabric reset alone
+   The core keeps running on its own configuration. ``hreadyout`` is high and
+   ``irq`` low. The request and its payload registers are not reset by
+   ``hresetn``, and after the reset no new request starts until the core's
+   acknowledge of any abandoned request has fallen. A request that was in
+   the core's synchroniser when ``hresetn`` rose is therefore completed with
+   the payload it started with.
+
+Modes are ``func`` and ``shift``. In ``func`` ``scan_en`` is held at 0 by
+case analysis. Full scan uses eight chains on ``clk`` and one on ``hclk``,
+stitched by location after global placement. ASAP7's ``SDFHx1`` has only
+``QN``, so the chains invert. Clock gates are ``ICGx1_ASAP7_75t_R`` behind
+``rss_clock_gate``, with ``SE`` on ``scan_en``: one per bank, per uplink
+slice, for the grant engine and for the core registers.
