@@ -131,7 +131,11 @@ Offer receipt
    An offer word is kept when its slot is the current or the next slot, and
    is otherwise dropped and counted. Each uplink keeps one word per bank. A
    word of the next slot, from a neighbor whose pulse leads, is kept and used
-   once the local slot has advanced.
+   once the local slot has advanced. ``DEADLINE`` plus 16 cycles must be less
+   than the slot length, so that a next-slot word never meets a current-slot
+   word of the same bank that is still waiting for its grant. The reset value
+   of 24 suits every allowed slot length. A current-slot word that arrives
+   after its bank has been granted is not used.
 
 Grants
    The grant engine handles one bank a cycle, in bank order. It starts bank
@@ -151,6 +155,11 @@ Grants
    neighbor would take all free space, and relay enqueue would then enter
    through one uplink only. The total ``G[d]`` becomes the reservation of the
    current slot for ``d``.
+
+   In the first slot after the enable rises, every grant is zero. A core
+   reset loses the reservations, while descriptors that neighbors send on
+   grants from before the reset may still arrive, and new grants in that slot
+   could then overfill a queue.
 
 Accepts
    For each bank, the grant engine sends accept word ``b`` on every connected
@@ -188,6 +197,13 @@ Exchange latency
    most 12 cycles without contention, that is with every ``up_tx_ready`` high
    and the neighbors' offers arriving within the deadline. The derivation is
    in `Pipeline and latency`_.
+
+Timing assumptions
+   The fabric keeps the skew between the racks' slot pulses, plus the link
+   latency, under 16 cycles. The release of reservations two slots later and
+   the 16-cycle life of ``promised_previous`` rest on this bound. Inside the
+   block an acceptance at ``up_tx`` reaches its bank within four cycles, which
+   the rewind at ``slot_start + 4`` relies on.
 
 Link credits for deliveries
 ---------------------------

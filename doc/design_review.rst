@@ -1,0 +1,160 @@
+Design review
+=============
+
+The plan of the block was reviewed against the requirements before design
+work, in three passes that each looked for one kind of failure: ordinary
+operation, limits and mode changes, and the budgets. A second review of the
+plan added six cases (R2-1 to R2-6). Each finding below was worked as a
+concrete case, and the plan was fixed as shown. Bench runs are named by their
+``+test=`` argument (see ``tests/README.rst``), and model checks by their
+file in ``model/``.
+
+The checks that held on the plan were the symmetry of the schedule, the
+rack's one meeting with itself per cycle, the neighbors' banks forming a
+cyclic shift for 48, 56 and 64 racks, 800 uplink pins at about five M5
+tracks each on the south edge, the bank row with 15 um channels, and the
+register, port and SRAM read budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-01
+     - A word read for rack 62 in the last cycle of slot 3 reaches ``up_tx[0]``
+       two cycles into slot 4, when rack 63 is connected and has reserved
+       nothing for it.
+     - serious
+     - Speculative reads. ``head`` and ``count`` move at the ``up_tx``
+       handshake, old-slot words are discarded at the slot start, the read
+       pointer returns to ``head``, and one uplink reads a queue at a time.
+     - ``slot_boundary``, ``random``, ``model/pipeline.m``
+   * - DR-02
+     - Relay queue 3 holds 10 and slot ``s`` grants 6. One descriptor still
+       waits behind local writes when the next offers arrive, occupancy
+       reads 15, one more is granted, and the queue overflows.
+     - serious
+     - Relay occupancy counted from ``up_rx`` acceptance, reservations per
+       slot consumed by the descriptor's slot field and released two slots
+       later, ``free`` clamped at zero, and the bank drops rather than
+       overwrites.
+     - ``reservation``, ``model/exchange.m``, ``model/pipeline.m``
+   * - DR-03
+     - Rack 16 on uplink 2 is in reset and sends no offer. Bank 0 never
+       completes and no accept leaves.
+     - serious
+     - Offer deadline register. A missing offer counts as zero and is
+       counted. Offers of the next slot are kept.
+     - ``offers``
+   * - DR-04
+     - About 64 deliveries arrive early in a 64-cycle slot and leave one per
+       cycle through a single port, so accepts and relay words wait behind
+       them until the credits lapse.
+     - serious
+     - Two delivery lanes, separate relay and delivery FIFOs in each uplink
+       slice, and link credits for delivery-class descriptors (R2-4).
+     - ``workload`` (``delivery_per_cycle``), ``delivery_stall``
+   * - DR-05
+     - A write of ``R`` is requested while the core enters reset and takes
+       the request after it. The AHB side waits forever with ``hreadyout``
+       low.
+     - serious
+     - Sticky core reset flag toward ``hclk``. A pending or new access ends
+       with ERROR while it is up, and the core takes a request only after
+       seeing it low.
+     - ``core_reset``
+   * - DR-06
+     - Bank 5 is idle when ``rst_n`` asserts. Its clock gate stays off, local
+       queue 40 keeps a count of 7, and seven stale handles are sent after
+       the reset.
+     - serious
+     - Every clock gate's enable includes its domain's reset. The reset
+       pipeline runs on the free clock.
+     - ``core_reset``
+   * - DR-07
+     - The kit's SRAM model ORs each write into the old word, so a wrapped
+       queue returns 0x01A11 for 0x01200.
+     - serious
+     - The project's own replace-on-write model of the macro, named as the
+       macro's model in sign-off.
+     - every run that wraps a queue, ``workload`` wraps all of them
+   * - DR-08
+     - Queue 9 holds 15 and four cells of one packet arrive on four
+       cycles. A registered ``enq_full`` shows full too late and the tail
+       overwrites the oldest entry.
+     - serious
+     - ``enq_full[d]`` at 12 entries, and a descriptor for a full queue
+       waits with ``enq_ready`` low.
+     - ``enq_full``
+   * - DR-09
+     - A 128-descriptor local burst to bank 3 blocks its relay writes and
+       reads for two slots.
+     - serious
+     - Two-entry write buffer per bank, relay sources served after two
+       cycles of waiting, and reads that are never refused.
+     - ``bank_burst``
+   * - DR-10
+     - Scan, taps, repair, hold buffers and the tree take a core sized from
+       the first synthesis to 63 to 70% utilization.
+     - serious
+     - Utilization defined on the routed design, outline sized from a trial
+       placement and repair.
+     - trial placement run in ``runs/``, utilization script on the routed
+       design
+   * - DR-11
+     - The relay drain bound of 128 cycles per slot ignores the rack's own
+       slot.
+     - minor
+     - Bound stated as ``(RACKS-1)*16/D``, 126 cycles for 64 racks.
+     - specification text
+   * - DR-12
+     - The dequeue goal of one per cycle is half of the steady state.
+     - minor
+     - None. The goal is the requirement's figure, and the workload reports
+       the measured rate.
+     - ``workload``
+   * - R2-1
+     - Eight backlogged neighbors offer 16 each. Without a cap the first
+       uplink takes all free space and relay enqueue stays at 0.75 per
+       cycle.
+     - serious
+     - Grants capped per uplink and destination (``CAP``, 2 after reset).
+     - ``workload`` with every neighbor offering 16
+   * - R2-2
+     - An acceptance still on its way to the bank moves ``head`` after the
+       rewind, so one descriptor is sent twice and the next is lost.
+     - serious
+     - The rewind waits until ``slot_start + 4``, when every earlier
+       acceptance has landed, and no read starts meanwhile.
+     - ``slot_boundary``, ``model/pipeline.m``
+   * - R2-3
+     - The local full check uses a count that lags the port, so three
+       descriptors for a queue holding 15 are all admitted.
+     - serious
+     - Local occupancy counted from acceptance at the enqueue port.
+     - ``enq_full``
+   * - R2-4
+     - A full delivery FIFO lowers ``up_rx_ready`` and blocks offers and
+       accepts behind descriptors.
+     - serious
+     - Link credits for delivery-class descriptors, carried by the word
+       type that was reserved.
+     - ``delivery_stall``
+   * - R2-5
+     - ``hresetn`` clears the payload of a write that is already in the
+       core's synchroniser, and the core writes zero to a wrong register.
+     - serious
+     - Request and payload registers are left out of ``hresetn``, and no
+       new request starts until the abandoned one's acknowledge has fallen.
+     - ``fabric_reset``
+   * - R2-6
+     - A read that waits at a bank is served under the next cycle's shift
+       and its word goes to the wrong uplink.
+     - serious
+     - Reads are never refused. Banks that need a write ask the dequeue
+       network to leave them out, which bounds the wait of writes.
+     - ``bank_burst``
