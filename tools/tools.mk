@@ -1,0 +1,75 @@
+DESIGN_JSON ?= design.json
+SYNTH_DIR ?= build/rss
+FLOW_HOME ?= /opt/orfs/flow
+TOOL_THREADS ?= 4
+
+design_field = $(shell python3 -c 'import json; value = json.load(open("$(DESIGN_JSON)"))$(1); print(" ".join(value) if isinstance(value, list) else value)')
+RTL_FILES := $(call design_field,["files"])
+BENCH_TOP := $(call design_field,["bench"]["top"])
+BENCH_FILES := $(call design_field,["bench"]["files"])
+MACRO_MODELS := rtl/fakeram7_256x34_model.v
+CELL_MODELS := $(wildcard sim/*.v)
+
+ASAP7_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SS_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach group,INVBUF SIMPLE AO OA SEQ,$(wildcard $(ASAP7_LIB)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
+SRAM_LIB := $(ASAP7_LIB)/fakeram7_256x34.lib
+
+# synthesis
+$(SYNTH_DIR)/synth.v: tools/synth.tcl flow/grade.tcl constraints/rss_func.sdc $(DESIGN_JSON) $(RTL_FILES)
+	mkdir -p $(SYNTH_DIR)/reports
+	gatesyn tools/synth.tcl $(DESIGN_JSON) $(SYNTH_DIR) > $(SYNTH_DIR)/reports/synth.log 2>&1 \
+	  || (tail -20 $(SYNTH_DIR)/reports/synth.log; exit 1)
+	grep -E 'FLOW-04[0-2]' $(SYNTH_DIR)/reports/synth.log
+	! grep -E 'SDC-006|SDC-002\] [^ ]*(constraints|flow)/' $(SYNTH_DIR)/reports/synth.log || (rm -f $@; exit 1)
+
+.PHONY: synth
+synth: $(SYNTH_DIR)/synth.v
+
+# equivalence
+# The checker refuses paths through symbolic links and inputs in its own
+# folder, so it runs in the real folder behind build/ with its inputs in in/.
+# Scan outputs are dropped on both sides, and the job holds scan_en low.
+EQUIV_NETLIST ?= $(SYNTH_DIR)/synth.v
+EQUIV_DIR ?= $(SYNTH_DIR)/equiv
+comma := ,
+space := $() $()
+
+$(SYNTH_DIR)/ref.v: $(DESIGN_JSON) $(RTL_FILES)
+	mkdir -p $(SYNTH_DIR)/reports
+	gatesyn ref --top rss $(addprefix --lib ,$(SS_LIBS) $(SRAM_LIB)) --remove-port scan_out \
+	  --threads $(TOOL_THREADS) --findings $(SYNTH_DIR)/reports/ref_findings.txt -o $@ $(RTL_FILES)
+
+.PHONY: equiv
+equiv: $(SYNTH_DIR)/ref.v $(EQUIV_NETLIST)
+	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
+	cp $(SYNTH_DIR)/ref.v $(SYNTH_DIR)/ref.v.boxes $(EQUIV_DIR)/in/
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
+	python3 tools/drop_outputs.py $(EQUIV_NETLIST) $(EQUIV_DIR)/in/netlist.v rss scan_out
+	sed -e "s|@LIBERTY@|$(subst $(space),$(comma)$(space),$(strip $(SS_LIBS) $(SRAM_LIB)))|" tools/eqcheck.yaml > $(EQUIV_DIR)/job.yaml
+	cd $$(realpath $(EQUIV_DIR)) && eqcheck --config job.yaml
+
+# simulation
+SIM_DIR ?= $(SYNTH_DIR)/sim
+SIM_ARGS ?= +test=workload
+SIM_PERIOD ?= +period_ns=1.176
+SIM_SEED ?= 1
+SIM_OPTIONS = --top $(BENCH_TOP) --timescale 1ns/1ps --threads $(TOOL_THREADS) --cache $(SIM_DIR)/cache
+
+.PHONY: sim sim-gates
+sim: $(RTL_FILES) $(BENCH_FILES)
+	mkdir -p $(SIM_DIR)
+	poppy sim $(SIM_OPTIONS) $(RTL_FILES) $(MACRO_MODELS) $(CELL_MODELS) $(BENCH_FILES) \
+	  $(SIM_ARGS) $(SIM_PERIOD) > $(SIM_DIR)/rtl.log 2>&1; status=$$?; tail -12 $(SIM_DIR)/rtl.log; \
+	  test $$status -eq 0 && grep -q '^BENCH PASS' $(SIM_DIR)/rtl.log && ! grep -q '^BENCH FAIL' $(SIM_DIR)/rtl.log
+
+$(SIM_DIR)/cells.v:
+	mkdir -p $(SIM_DIR)
+	gatesyn models $(addprefix --lib ,$(SS_LIBS)) -o $@
+
+# The netlist starts from drawn register values, because its gates can hold an
+# unknown value through reset where the RTL resolves it.
+sim-gates: $(SYNTH_DIR)/synth.v $(SIM_DIR)/cells.v $(BENCH_FILES)
+	poppy sim $(SIM_OPTIONS) --two-state=random:$(SIM_SEED) --two-state-module rss -nospecify \
+	  $(SYNTH_DIR)/synth.v $(SIM_DIR)/cells.v $(MACRO_MODELS) $(CELL_MODELS) $(BENCH_FILES) \
+	  $(SIM_ARGS) $(SIM_PERIOD) > $(SIM_DIR)/gates.log 2>&1; status=$$?; tail -12 $(SIM_DIR)/gates.log; \
+	  test $$status -eq 0 && grep -q '^BENCH PASS' $(SIM_DIR)/gates.log && ! grep -q '^BENCH FAIL' $(SIM_DIR)/gates.log
