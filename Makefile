@@ -1,0 +1,96 @@
+BUILD ?= build/rss
+NETLIST ?= $(BUILD)/synth.v
+SDC ?= constraints/rss_func.sdc
+OPENROAD ?= openroad
+PYTHON_EXE ?= python3
+PICTURE ?= runs/rss_placed.png
+.DEFAULT_GOAL := dplace
+
+include tools/tools.mk
+include tools/pnr.mk
+
+export RSS_BUILD := $(BUILD)
+export RSS_NETLIST := $(NETLIST)
+export RSS_SDC := $(SDC)
+
+ci:
+	bash tests/ci.sh
+
+.PHONY: ci floorplan pdn scan place stitch dplace cts route final finish picture check clean FORCE
+
+# stages
+# Each stage saves a database. Its stamp holds the hash of its inputs, and
+# the stage is redone when that hash changes.
+STAGE_COMMON := flow/common.tcl tools/pnr.mk
+floorplan_inputs := $(NETLIST) flow/floorplan.tcl
+pdn_inputs := $(BUILD)/floorplan.odb flow/pdn.tcl
+scan_inputs := $(BUILD)/pdn.odb flow/scan_swap.tcl
+place_inputs := $(BUILD)/scan.odb flow/place.tcl $(SDC) flow/grade.tcl
+stitch_inputs := $(BUILD)/place.odb flow/scan_stitch.tcl flow/scan_common.tcl
+dplace_inputs := $(BUILD)/stitch.odb flow/detail_place.tcl $(SDC) flow/grade.tcl
+cts_inputs := $(BUILD)/dplace.odb flow/cts.tcl $(SDC) flow/grade.tcl
+route_inputs := $(BUILD)/cts.odb flow/route.tcl $(SDC) flow/grade.tcl
+final_inputs := $(BUILD)/route.odb flow/finish.tcl
+
+define stage
+$(BUILD)/$(1).stamp: $(filter $(BUILD)/%.odb $(NETLIST),$($(1)_inputs)) FORCE
+	@sh flow/stamp.sh $$@ $(STAGE_COMMON) $($(1)_inputs)
+
+$(BUILD)/$(1).odb: $(BUILD)/$(1).stamp
+	@mkdir -p $(BUILD)/logs
+	$(PNR) $(2) > $(BUILD)/logs/$(1).log 2>&1 || (tail -20 $(BUILD)/logs/$(1).log; exit 1)
+
+$(1): $(BUILD)/$(1).odb
+endef
+
+$(eval $(call stage,floorplan,flow/floorplan.tcl))
+$(eval $(call stage,pdn,flow/pdn.tcl))
+$(eval $(call stage,scan,flow/scan_swap.tcl))
+$(eval $(call stage,place,flow/place.tcl))
+$(eval $(call stage,stitch,flow/scan_stitch.tcl))
+$(eval $(call stage,dplace,flow/detail_place.tcl))
+$(eval $(call stage,cts,flow/cts.tcl))
+$(eval $(call stage,route,flow/route.tcl))
+$(eval $(call stage,final,flow/finish.tcl))
+
+$(BUILD)/scan_chains.txt $(BUILD)/dplace.def: $(BUILD)/dplace.odb
+
+$(BUILD)/final.def $(BUILD)/final.v: $(BUILD)/final.odb
+
+# layout stream
+# The kit's cell layouts are merged over the routed DEF by KLayout.
+$(BUILD)/final.gds: $(BUILD)/final.def flow/gds_merge.py
+	$(PYTHON_EXE) flow/gds_merge.py $(BUILD)/final.def $@ > $(BUILD)/logs/gds.log 2>&1 || (tail -20 $(BUILD)/logs/gds.log; exit 1)
+
+finish: $(BUILD)/final.gds
+
+# checks and pictures
+check: $(BUILD)/dplace.odb $(BUILD)/scan_chains.txt
+	@mkdir -p $(BUILD)/logs
+	@$(PNR) flow/check_floorplan.tcl > $(BUILD)/logs/check.log 2>&1; status=$$?; \
+	  grep -E '^(pass|FAIL|check)' $(BUILD)/logs/check.log; exit $$status
+
+# placed design against its constraints, macros and supplies
+# A constraint that matches nothing is only a warning in the timer, so the log
+# is searched for one too.
+.PHONY: flow-checks
+flow-checks: $(BUILD)/dplace.odb flow/ci_checks.tcl
+	@mkdir -p $(BUILD)/logs
+	@$(PNR) flow/ci_checks.tcl > $(BUILD)/logs/flow_checks.log 2>&1; status=$$?; \
+	  grep -E '^(pass|FAIL|flow checks)' $(BUILD)/logs/flow_checks.log; \
+	  if grep -E 'WARNING STA-[0-9]+.*(not found|matches nothing|no objects)' $(BUILD)/logs/flow_checks.log; then \
+	    echo "FAIL: a constraint matches nothing"; exit 1; fi; exit $$status
+
+picture: $(PICTURE)
+
+$(PICTURE): $(BUILD)/dplace.def flow/picture.tcl
+	@mkdir -p $(BUILD)/picture $(dir $@)
+	QT_QPA_PLATFORM=offscreen RSS_PICTURE=$(abspath $(BUILD)/picture/full.png) \
+	  $(OPENROAD) -no_splash -exit flow/picture.tcl > $(BUILD)/logs/picture.log 2>&1
+	magick $(BUILD)/picture/full.png -resize 800x -colors 16 -define png:compression-level=9 PNG8:$@
+
+clean:
+	rm -rf $(BUILD)/*.odb $(BUILD)/*.stamp $(BUILD)/dplace.def $(BUILD)/dplace.v \
+	  $(BUILD)/scan_chains.txt $(BUILD)/reports/dplace_* $(BUILD)/logs $(BUILD)/picture
+
+FORCE:

@@ -1,0 +1,94 @@
+source flow/common.tcl
+read_stage final
+set ::clock_tree_built 1
+read_timing
+set_propagated_clock [all_clocks]
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+
+set block [ord::get_db_block]
+set failed 0
+
+proc verdict {ok text} {
+  if {$ok} {
+    puts "pass  $text"
+  } else {
+    puts "FAIL  $text"
+    incr ::failed
+  }
+}
+
+# utilization and threshold voltage share
+# Fill and decap are left out of the cells; taps and macros count.
+set core_area [expr {[[$block getCoreArea] area] / 1e6}]
+set used_area 0.0
+set instance_count 0
+set slvt_count 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name [$master getName]
+  if {[string match FILLER* $name] || [string match DECAP* $name]} {
+    continue
+  }
+  set used_area [expr {$used_area + [$master getWidth] * [$master getHeight] / 1e6}]
+  if {[$master isBlock]} {
+    continue
+  }
+  incr instance_count
+  if {[string match *_ASAP7_75t_SL $name]} {
+    incr slvt_count
+  }
+}
+set utilization [expr {100.0 * $used_area / $core_area}]
+set slvt_share [expr {100.0 * $slvt_count / $instance_count}]
+verdict [expr {abs($utilization - 56.0) <= 2.0}] [format "utilization %.1f%% (goal 56%%, within 2 points)" $utilization]
+verdict [expr {$slvt_share <= 35.0}] [format "SLVT share %.1f%% of %d instances (at most 35%%)" $slvt_share $instance_count]
+
+# transitions
+# The grade's limits are in the constraints, 80 ps on data and 50 ps on clock.
+set slew_report [sta::with_output_to_variable report_check_types -max_slew -violators]
+set slew_misses [regexp -all -line {VIOLATED} $slew_report]
+verdict [expr {$slew_misses == 0}] "transition limits: $slew_misses pins over"
+if {$slew_misses} {
+  puts $slew_report
+}
+
+# skew and insertion delay
+foreach clock {clk hclk} {
+  report_clock_skew -clock $clock -digits 1
+  report_clock_latency -clock $clock -digits 1
+}
+
+# clock trunk nets
+# A clock net that reaches no register or macro clock pin lies above the leaf
+# level. Their names go to a file that the layer check reads with the DEF.
+set trunk_file $build_dir/clock_trunks.txt
+set channel [open $trunk_file w]
+set trunk_count 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set leaf 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] || [$iterm getIoType] eq "INPUT"} {
+      set master [[$iterm getInst] getMaster]
+      set master_name [$master getName]
+      if {[$master isBlock] || [$master isSequential] || [string match ICG* $master_name]} {
+        set leaf 1
+        break
+      }
+    }
+  }
+  if {!$leaf} {
+    puts $channel [$net getName]
+    incr trunk_count
+  }
+}
+close $channel
+puts "clock trunks: $trunk_count nets listed in $trunk_file"
+
+if {$failed} {
+  puts "check: $failed failed"
+  exit 1
+}
+puts "check: routed design passes"

@@ -1,0 +1,29 @@
+source flow/common.tcl
+read_stage cts
+set ::clock_tree_built 1
+read_timing
+set_propagated_clock [all_clocks]
+set_dont_use $dont_use_cells
+set_routing_layers -signal M2-M7 -clock $grade_clock_bottom_layer-$grade_clock_top_layer
+
+# global route
+set report_dir $build_dir/reports
+file mkdir $report_dir
+global_route -congestion_report_file $report_dir/congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+# repair on routed estimates
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 10 -skip_pin_swap
+repair_timing -hold -hold_margin 10
+detailed_placement
+global_route -start_incremental
+global_route -end_incremental
+
+# detailed route
+detailed_route -output_drc $report_dir/route_drc.rpt -bottom_routing_layer M1 -top_routing_layer M7 \
+  -droute_end_iter 64 -verbose 1
+
+write_stage route
