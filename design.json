@@ -2,6 +2,7 @@
   "top": "rss",
   "files": [
     "rtl/rss_skid.v",
+    "rtl/rss_fifo.v",
     "rtl/rss_sync.v",
     "rtl/rss_reset.v",
     "rtl/rss_clock_gate.v",
@@ -20,25 +21,78 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.176, "target_ns": 1.176},
-    {"port": "hclk", "period_ns": 3.333, "target_ns": 3.333}
+    {
+      "port": "clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    },
+    {
+      "port": "hclk",
+      "period_ns": 3.333,
+      "target_ns": 3.333
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
-  "more_resets": [{"port": "hresetn", "active": "low", "sync": true}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": true
+    }
+  ],
   "bench": {
     "top": "rss_tb",
-    "files": ["tb/rss_tb.sv"],
+    "files": [
+      "tb/rss_tb_pkg.sv",
+      "tb/rss_ref.sv",
+      "tb/rss_fabric.sv",
+      "tb/rss_bm.sv",
+      "tb/rss_tb.sv"
+    ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 5,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=slot_boundary",
+      "+test=reservation",
+      "+test=offers",
+      "+test=delivery_stall",
+      "+test=core_reset",
+      "+test=fabric_reset",
+      "+test=enq_full",
+      "+test=bank_burst",
+      "+test=registers",
+      "+test=errors",
+      "+test=random +seed=1"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "tb/rss_ref.sv",
-  "macros": ["fakeram7_256x34"],
+  "macros": [
+    "fakeram7_256x34"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/rss_func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": ["Load balanced Birkhoff-von Neumann switches, part I: one-stage buffering"]}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/rss_func.sdc",
+      "constraints/rss_shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Load balanced Birkhoff-von Neumann switches, part I: one-stage buffering"
+    ]
+  }
 }
