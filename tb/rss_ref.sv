@@ -1,0 +1,1146 @@
+`timescale 1ns/1ps
+
+module rss_ref
+  import rss_tb_pkg::*;
+(
+  input logic tick,
+  input longint cycle,
+  input logic rst_n,
+  input logic slot_pulse,
+  input logic [2:0] slot_id,
+  input logic [7:0] up_rx_valid,
+  input logic [7:0] up_rx_ready,
+  input logic [383:0] up_rx_data,
+  input logic [7:0] up_tx_valid,
+  input logic [7:0] up_tx_ready,
+  input logic [383:0] up_tx_data,
+  input logic enq_valid,
+  input logic enq_ready,
+  input logic [5:0] enq_dest,
+  input logic [33:0] enq_desc,
+  input logic [RACKS-1:0] enq_full,
+  input logic [1:0] dlv_valid,
+  input logic [1:0] dlv_ready,
+  input logic [67:0] dlv_desc,
+  input logic [5:0] dlv_uplink,
+  input logic cfg_enable,
+  input logic [5:0] cfg_rack,
+  input logic [4:0] cfg_cap,
+  input logic [7:0] cfg_deadline
+);
+
+  // cycles from rst_n falling until the block is in reset at its ports
+  localparam int RESET_LATENCY = 5;
+  localparam int HIST = 64;
+  localparam int LATENCY_GOAL = 12;
+  // an offer word this many cycles before the deadline is surely used, and one this many after it surely missed
+  localparam int MARGIN_BEFORE = 3;
+  localparam int MARGIN_AFTER = 12;
+
+  localparam int S_LOCAL = 1;
+  localparam int S_RELAY = 2;
+  localparam int S_DLV = 3;
+  localparam int S_SENT = 4;
+  localparam int S_FLUSHED = 5;
+  localparam int S_DROPPED = 6;
+
+  function automatic void fail(string text);
+    bench_log::fail(cycle, text);
+  endfunction
+
+  // descriptors
+  int status [logic [33:0]];
+  int origin [logic [33:0]];
+  bit maybe [logic [33:0]];
+  logic [33:0] local_q [RACKS][$];
+  logic [33:0] relay_q [RACKS][UPLINKS][$];
+  logic [33:0] dlv_q [UPLINKS][$];
+  int relay_count [RACKS];
+  int local_maybe [RACKS];
+  int relay_maybe [RACKS];
+  int local_hist [RACKS][HIST];
+  int local_low_hist [RACKS][HIST];
+  int relay_hist [RACKS][HIST];
+
+  // totals since the last core reset
+  longint total_enq;
+  longint total_relay;
+  longint total_tx_desc;
+  longint total_dlv;
+  longint total_dlv_rx;
+  int expect_relay_drop;
+  int expect_dest;
+  int expect_control_min;
+  int expect_control_max;
+  int expect_missing_min;
+  int expect_missing_max;
+  int unsolicited_stored;
+
+  // reset
+  bit in_reset;
+  longint reset_fall;
+  bit flush_pending;
+
+  // port slot
+  bit active;
+  int cur_slot;
+  int cur_rack;
+  longint slot_pulse_cycle;
+  longint slot_begin;
+  int slot_count;
+  int nb [UPLINKS];
+  bit conn [UPLINKS];
+  int self_uplink;
+  int connected_count;
+  bit pending;
+  bit pending_active;
+  longint pending_boundary;
+  longint pending_pulse;
+  int pending_slot;
+  int pending_rack;
+
+  // transmit side, per slot
+  int offer_next [UPLINKS];
+  logic [39:0] offer_first [8];
+  bit offer_first_seen [8];
+  int accept_next [UPLINKS];
+  longint accept_first [UPLINKS];
+  int accept_presented [8];
+  longint accept_bank_first [8];
+  int grant_sum [8][RACKS];
+  int grant_now [UPLINKS][RACKS];
+  int grant_prev [UPLINKS][RACKS];
+  int relay_used_now [UPLINKS][RACKS];
+  int relay_used_prev [UPLINKS][RACKS];
+  bit ready_dip;
+  bit missing_done;
+  bit offers_clear;
+
+  // credits held by the block
+  int icredit [UPLINKS][RACKS];
+  int lcredit [UPLINKS];
+  int lcredit_next [UPLINKS];
+  int promised [UPLINKS];
+  int promised_prev [UPLINKS];
+  longint promised_prev_until;
+
+  // offers received, by slot tag
+  logic [39:0] rx_offer [UPLINKS][8][8];
+  longint rx_offer_time [UPLINKS][8][8];
+  longint last_offer_time [8];
+
+  // reservations
+  int resv_cur [RACKS];
+  int resv_prev [RACKS];
+  int consumed_cur [RACKS];
+  int consumed_prev [RACKS];
+  longint consumed_prev_change [RACKS];
+  longint consumed_cur_change [RACKS];
+  bit resv_prev_known [8];
+  bit resv_cur_known [8];
+
+  // results
+  int worst_latency;
+  int latency_slots;
+  int grant_exact_checks;
+  bit exact_enable = 1;
+  // the first slot after the enable rises grants nothing
+  bit first_slot;
+  bit latency_with_missing = 0;
+  int missing_this_slot;
+  int grant_bound_checks;
+
+  // handshake history
+  logic [7:0] tx_valid_q;
+  logic [7:0] tx_ready_q;
+  logic [383:0] tx_data_q;
+  logic [1:0] dlv_valid_q;
+  logic [1:0] dlv_ready_q;
+  logic [67:0] dlv_desc_q;
+  logic [5:0] dlv_uplink_q;
+  bit enq_full_check;
+  longint enq_full_from;
+
+  int local_after [RACKS][4];
+  int local_upper [RACKS][8];
+  // acceptances of each local queue by cycle; the block counts them up to
+  // four cycles late
+  int local_pops [RACKS][HIST];
+  // the two newest enqueued destinations, which may still wait in the input
+  // buffer and are then not yet counted by the block (-1: none or dropped)
+  int recent_dest [2] = '{-1, -1};
+  longint last_enq [RACKS];
+  longint crossed [RACKS];
+
+  int trace = -1;
+  bit trace_control;
+  bit started;
+  int trace_dest = -1;
+
+  initial begin
+    void'($value$plusargs("trace=%d", trace));
+    void'($value$plusargs("trace_dest=%d", trace_dest));
+    trace_control = $test$plusargs("trace_control");
+    worst_latency = 0;
+    clear_all();
+  end
+
+  function automatic int cap_effective();
+    if (cfg_cap == 0) return 1;
+    if (cfg_cap > 16) return 16;
+    return int'(cfg_cap);
+  endfunction
+
+  function automatic int local_count(int d);
+    return local_q[d].size();
+  endfunction
+
+  function automatic void clear_slot_tracking();
+    for (int u = 0; u < uplinks; u++) begin
+      offer_next[u] = 0;
+      accept_next[u] = 0;
+      accept_first[u] = -1;
+      lcredit[u] = 0;
+      for (int d = 0; d < racks; d++) begin
+        icredit[u][d] = 0;
+        grant_prev[u][d] = grant_now[u][d];
+        grant_now[u][d] = 0;
+        relay_used_prev[u][d] = relay_used_now[u][d];
+        relay_used_now[u][d] = 0;
+      end
+    end
+    for (int b = 0; b < banks; b++) begin
+      offer_first_seen[b] = 0;
+      accept_presented[b] = 0;
+      accept_bank_first[b] = -1;
+      for (int d = 0; d < racks; d++) grant_sum[b][d] = 0;
+    end
+    ready_dip = 0;
+    missing_done = 0;
+    offers_clear = 0;
+  endfunction
+
+  function automatic void clear_all();
+    active = 0;
+    pending = 0;
+    cur_slot = -1;
+    self_uplink = -1;
+    slot_count = 0;
+    for (int u = 0; u < uplinks; u++) begin
+      conn[u] = 0;
+      nb[u] = -1;
+      lcredit_next[u] = 0;
+      promised[u] = 0;
+      promised_prev[u] = 0;
+      for (int d = 0; d < racks; d++) begin
+        grant_now[u][d] = 0;
+        relay_used_now[u][d] = 0;
+      end
+      for (int b = 0; b < banks; b++)
+        for (int t = 0; t < banks; t++) begin
+          rx_offer[u][b][t] = '0;
+          rx_offer_time[u][b][t] = -1;
+        end
+    end
+    for (int t = 0; t < banks; t++) begin
+      last_offer_time[t] = -1;
+      resv_prev_known[t] = 1;
+      resv_cur_known[t] = 1;
+    end
+    for (int d = 0; d < racks; d++) begin
+      resv_cur[d] = 0;
+      resv_prev[d] = 0;
+      consumed_cur[d] = 0;
+      consumed_prev[d] = 0;
+      consumed_prev_change[d] = -1000;
+      consumed_cur_change[d] = -1000;
+    end
+    clear_slot_tracking();
+    clear_slot_tracking();
+    total_enq = 0;
+    total_relay = 0;
+    total_tx_desc = 0;
+    total_dlv = 0;
+    total_dlv_rx = 0;
+    expect_relay_drop = 0;
+    expect_dest = 0;
+    expect_control_min = 0;
+    expect_control_max = 0;
+    expect_missing_min = 0;
+    expect_missing_max = 0;
+    unsolicited_stored = 0;
+    promised_prev_until = -1;
+  endfunction
+
+  // core reset: entries accepted before rst_n fell are gone, later ones may survive
+  function automatic void flush();
+    logic [33:0] keep [$];
+    for (int d = 0; d < racks; d++) begin
+      keep = {};
+      for (int i = 0; i < local_q[d].size(); i++) begin
+        if (maybe.exists(local_q[d][i])) keep.push_back(local_q[d][i]);
+        else status[local_q[d][i]] = S_FLUSHED;
+      end
+      local_q[d] = keep;
+      for (int u = 0; u < uplinks; u++) begin
+        keep = {};
+        for (int i = 0; i < relay_q[d][u].size(); i++) begin
+          if (maybe.exists(relay_q[d][u][i])) keep.push_back(relay_q[d][u][i]);
+          else status[relay_q[d][u][i]] = S_FLUSHED;
+        end
+        relay_q[d][u] = keep;
+      end
+    end
+    for (int u = 0; u < uplinks; u++) begin
+      keep = {};
+      for (int i = 0; i < dlv_q[u].size(); i++) begin
+        if (maybe.exists(dlv_q[u][i])) keep.push_back(dlv_q[u][i]);
+        else status[dlv_q[u][i]] = S_FLUSHED;
+      end
+      dlv_q[u] = keep;
+    end
+    recount();
+    clear_all();
+    enq_full_check = 0;
+    enq_full_from = cycle + 6;
+  endfunction
+
+  function automatic void recount();
+    for (int d = 0; d < racks; d++) begin
+      relay_count[d] = 0;
+      relay_maybe[d] = 0;
+      local_maybe[d] = 0;
+      for (int i = 0; i < local_q[d].size(); i++)
+        if (maybe.exists(local_q[d][i])) local_maybe[d]++;
+      for (int u = 0; u < uplinks; u++) begin
+        relay_count[d] += relay_q[d][u].size();
+        for (int i = 0; i < relay_q[d][u].size(); i++)
+          if (maybe.exists(relay_q[d][u][i])) relay_maybe[d]++;
+      end
+    end
+  endfunction
+
+  function automatic void forget_maybe(logic [33:0] value);
+    if (maybe.exists(value)) maybe.delete(value);
+  endfunction
+
+  // entries that a core reset may or may not have flushed are skipped when a later one leaves
+  function automatic bit take_from(input int kind, input int d, input int u, input logic [33:0] value);
+    logic [33:0] q [$];
+    bit is_relay;
+    bit found;
+    is_relay = (kind == 1);
+    case (kind)
+      0: q = local_q[d];
+      1: q = relay_q[d][u];
+      default: q = dlv_q[u];
+    endcase
+    found = take_entry(q, value, is_relay, kind == 0 ? d : -1);
+    if (found && kind == 0) local_pops[d][int'(cycle % HIST)]++;
+    case (kind)
+      0: local_q[d] = q;
+      1: relay_q[d][u] = q;
+      default: dlv_q[u] = q;
+    endcase
+    return found;
+  endfunction
+
+  function automatic bit take_entry(inout logic [33:0] q [$], input logic [33:0] value, input bit is_relay, input int d);
+    while (q.size() > 0 && q[0] != value && maybe.exists(q[0])) begin
+      status[q[0]] = S_FLUSHED;
+      maybe.delete(q[0]);
+      if (is_relay) begin
+        relay_count[d]--;
+        relay_maybe[d]--;
+      end
+      else if (d >= 0) local_maybe[d]--;
+      void'(q.pop_front());
+    end
+    if (q.size() > 0 && q[0] == value) begin
+      void'(q.pop_front());
+      if (maybe.exists(value)) begin
+        maybe.delete(value);
+        if (is_relay) relay_maybe[d]--;
+        else if (d >= 0) local_maybe[d]--;
+      end
+      return 1;
+    end
+    return 0;
+  endfunction
+
+  // window of a history ring: 0 local, 1 local without doubtful entries, 2 relay
+  function automatic int hist_value(int which, int d, longint t);
+    case (which)
+      0: return local_hist[d][int'(t % HIST)];
+      1: return local_low_hist[d][int'(t % HIST)];
+      default: return relay_hist[d][int'(t % HIST)];
+    endcase
+  endfunction
+
+  function automatic int hist_min(int which, int d, longint from, longint upto);
+    int m;
+    m = 1000;
+    for (longint t = from; t <= upto; t++)
+      if (t >= 0 && cycle - t < HIST && hist_value(which, d, t) < m) m = hist_value(which, d, t);
+    return m;
+  endfunction
+
+  function automatic int hist_max(int which, int d, longint from, longint upto);
+    int m;
+    m = -1;
+    for (longint t = from; t <= upto; t++)
+      if (t >= 0 && cycle - t < HIST && hist_value(which, d, t) > m) m = hist_value(which, d, t);
+    return m;
+  endfunction
+
+  // slot bookkeeping
+  function automatic void count_missing();
+    longint deadline_at;
+    int missing_sure;
+    int missing_maybe;
+    longint t_w;
+    missing_done = 1;
+    deadline_at = slot_pulse_cycle + 2 + cfg_deadline;
+    missing_sure = 0;
+    missing_maybe = 0;
+    for (int u = 0; u < uplinks; u++)
+      if (conn[u])
+        for (int b = 0; b < banks; b++) begin
+          t_w = rx_offer_time[u][b][cur_slot];
+          if (t_w < 0 || t_w > deadline_at + MARGIN_AFTER) begin
+            missing_sure++;
+            missing_maybe++;
+          end
+          else if (t_w > deadline_at - MARGIN_BEFORE) missing_maybe++;
+        end
+    expect_missing_min += missing_sure;
+    expect_missing_max += missing_maybe;
+    offers_clear = (missing_maybe == missing_sure);
+    missing_this_slot = missing_sure;
+  endfunction
+
+  function automatic void end_slot();
+    int lat;
+    bit all_offers;
+    if (!active) return;
+    if (!missing_done) count_missing();
+    all_offers = offers_clear;
+
+    // exchange latency
+    if (all_offers && !ready_dip && last_offer_time[cur_slot] >= 0 && (missing_this_slot == 0 || latency_with_missing)) begin
+      for (int u = 0; u < uplinks; u++)
+        if (conn[u]) begin
+          if (accept_first[u] < 0) begin
+            fail($sformatf("slot %0d: no accept word presented on uplink %0d", cur_slot, u));
+          end
+          else begin
+            lat = int'(accept_first[u] - last_offer_time[cur_slot]);
+            if (lat > worst_latency) worst_latency = lat;
+            if (lat > LATENCY_GOAL)
+              fail($sformatf("slot %0d uplink %0d: exchange latency %0d cycles", cur_slot, u, lat));
+          end
+        end
+      latency_slots++;
+    end
+
+    // every connected uplink carried the whole exchange
+    if (!ready_dip && all_offers)
+      for (int u = 0; u < uplinks; u++)
+        if (conn[u]) begin
+          if (offer_next[u] != 8)
+            fail($sformatf("slot %0d uplink %0d: %0d offer words sent", cur_slot, u, offer_next[u]));
+          if (accept_next[u] != 8)
+            fail($sformatf("slot %0d uplink %0d: %0d accept words sent", cur_slot, u, accept_next[u]));
+        end
+  endfunction
+
+  function automatic void start_slot();
+    int prev_slot;
+    bit was_active;
+    end_slot();
+    was_active = active;
+    pending = 0;
+    if (!pending_active) begin
+      active = 0;
+      slot_begin = cycle;
+      for (int u = 0; u < uplinks; u++) conn[u] = 0;
+      return;
+    end
+    prev_slot = cur_slot;
+    first_slot = !was_active;
+    active = 1;
+    slot_count++;
+    cur_slot = pending_slot;
+    cur_rack = pending_rack;
+    slot_pulse_cycle = pending_pulse;
+    slot_begin = cycle;
+    self_uplink = -1;
+    connected_count = 0;
+    for (int u = 0; u < uplinks; u++) begin
+      nb[u] = neighbor(u, cur_slot, cur_rack);
+      conn[u] = (nb[u] != cur_rack);
+      if (!conn[u]) self_uplink = u;
+      else connected_count++;
+    end
+    clear_slot_tracking();
+
+    // reservations of the slot that just ended become the previous ones
+    for (int d = 0; d < racks; d++) begin
+      if (prev_slot >= 0 && modulo(cur_slot - prev_slot, D) == 1) begin
+        resv_prev[d] = resv_cur[d];
+        consumed_prev[d] = consumed_cur[d];
+      end
+      else begin
+        resv_prev[d] = 0;
+        consumed_prev[d] = 0;
+      end
+      consumed_prev_change[d] = consumed_cur_change[d];
+      resv_cur[d] = 0;
+      consumed_cur[d] = 0;
+      consumed_cur_change[d] = -1000;
+    end
+    for (int b = 0; b < banks; b++) begin
+      resv_prev_known[b] = (prev_slot >= 0 && modulo(cur_slot - prev_slot, D) == 1) ? resv_cur_known[b] : 1'b1;
+      resv_cur_known[b] = 0;
+    end
+    last_offer_time[modulo(cur_slot + 1, D)] = -1;
+    for (int u = 0; u < uplinks; u++)
+      for (int b = 0; b < banks; b++)
+        rx_offer_time[u][b][modulo(cur_slot + 1, D)] = -1;
+
+    // link credits and promises
+    for (int u = 0; u < uplinks; u++) begin
+      lcredit[u] = lcredit_next[u];
+      lcredit_next[u] = 0;
+      promised_prev[u] = promised[u];
+      promised[u] = 0;
+    end
+    promised_prev_until = slot_pulse_cycle + 2 + 16;
+  endfunction
+
+  // words presented by the block
+  function automatic void check_offer(int u, logic [47:0] w);
+    int b;
+    int d;
+    int count;
+    int low;
+    int high;
+    b = int'(w[42:40]);
+    if (w[45:43] != 3'(cur_slot))
+      fail($sformatf("uplink %0d: offer word with slot %0d in slot %0d", u, w[45:43], cur_slot));
+    if (b != offer_next[u]) begin
+      fail($sformatf("uplink %0d: offer word of bank %0d, expected bank %0d", u, b, offer_next[u]));
+      return;
+    end
+    offer_next[u]++;
+    if (offer_first_seen[b]) begin
+      if (offer_first[b] != w[39:0])
+        fail($sformatf("uplink %0d: offer word of bank %0d differs between uplinks", u, b));
+      return;
+    end
+    offer_first_seen[b] = 1;
+    offer_first[b] = w[39:0];
+    for (int r = 0; r < rows; r++) begin
+      d = D * b + r;
+      count = field(w[39:0], r);
+      if (d == cur_rack || meets(cur_rack, d, cur_slot)) begin
+        if (count != 0)
+          fail($sformatf("offer for destination %0d is %0d, must be zero in slot %0d", d, count, cur_slot));
+      end
+      else begin
+        low = hist_min(1, d, slot_pulse_cycle - 4, slot_pulse_cycle + 2);
+        high = hist_max(0, d, slot_pulse_cycle - 8, slot_pulse_cycle + 2);
+        for (longint t = slot_pulse_cycle - 3; t <= slot_pulse_cycle + 2; t++)
+          if (t >= 0 && cycle - t < HIST) high += local_pops[d][int'(t % HIST)];
+        if (low > 16) low = 16;
+        if (high > 16) high = 16;
+        if (count < low || count > high)
+          fail($sformatf("offer for destination %0d is %0d, local queue held %0d to %0d in cycles %0d to %0d (last enqueue %0d)",
+                         d, count, low, high, slot_pulse_cycle - 4, slot_pulse_cycle + 2, last_enq[d]));
+      end
+    end
+  endfunction
+
+  function automatic bit offer_state(int u, int b, output logic [39:0] counts, output bit sure);
+    longint t_w;
+    longint deadline_at;
+    longint all_present;
+    counts = '0;
+    sure = 1;
+    deadline_at = slot_pulse_cycle + 2 + cfg_deadline;
+    all_present = -1;
+    for (int v = 0; v < uplinks; v++)
+      if (conn[v]) begin
+        if (rx_offer_time[v][b][cur_slot] < 0) all_present = -2;
+        else if (all_present != -2 && rx_offer_time[v][b][cur_slot] > all_present) all_present = rx_offer_time[v][b][cur_slot];
+      end
+    t_w = rx_offer_time[u][b][cur_slot];
+    if (t_w < 0) return 0;
+    counts = rx_offer[u][b][cur_slot];
+    if (all_present >= 0 && all_present <= deadline_at - MARGIN_BEFORE) return 1;
+    if (t_w <= deadline_at - MARGIN_BEFORE) return 1;
+    sure = 0;
+    return 1;
+  endfunction
+
+  function automatic void check_accept(int u, logic [47:0] w);
+    int b;
+    int d;
+    int g;
+    logic [39:0] counts;
+    bit present;
+    bit sure;
+    b = int'(w[42:40]);
+    if (w[45:43] != 3'(cur_slot))
+      fail($sformatf("uplink %0d: accept word with slot %0d in slot %0d", u, w[45:43], cur_slot));
+    if (offer_next[u] < 8)
+      fail($sformatf("uplink %0d: accept word before the eight offer words", u));
+    if (b != accept_next[u]) begin
+      fail($sformatf("uplink %0d: accept word of bank %0d, expected bank %0d", u, b, accept_next[u]));
+      return;
+    end
+    accept_next[u]++;
+    if (accept_first[u] < 0) accept_first[u] = cycle;
+    if (accept_bank_first[b] < 0) accept_bank_first[b] = cycle;
+    present = offer_state(u, b, counts, sure);
+    for (int r = 0; r < rows; r++) begin
+      d = D * b + r;
+      g = field(w[39:0], r);
+      grant_now[u][d] = g;
+      grant_sum[b][d] += g;
+      resv_cur[d] += g;
+      if (g > cap_effective())
+        fail($sformatf("uplink %0d: grant %0d for destination %0d above the cap %0d", u, g, d, cap_effective()));
+      if (present && g > field(counts, r))
+        fail($sformatf("uplink %0d: grant %0d for destination %0d above the offer %0d", u, g, d, field(counts, r)));
+      if (!present && sure && g != 0)
+        fail($sformatf("uplink %0d: grant %0d for destination %0d without an offer", u, g, d));
+    end
+    accept_presented[b]++;
+    if (accept_presented[b] == connected_count) check_grants(b);
+  endfunction
+
+  // the grant rule, applied once every connected uplink has shown bank b
+  function automatic void check_grants(int b);
+    int d;
+    int occ_low;
+    int occ_high;
+    int left_prev;
+    int free_bound;
+    int free;
+    int g;
+    bit exact;
+    logic [39:0] counts;
+    bit present;
+    bit sure;
+    bit bank_sure;
+    longint from;
+    from = accept_bank_first[b] - 24;
+    if (cycle - from >= HIST) begin
+      resv_cur_known[b] = 0;
+      return;
+    end
+    bank_sure = 1;
+    resv_cur_known[b] = 1;
+    for (int u = 0; u < uplinks; u++)
+      if (conn[u]) begin
+        present = offer_state(u, b, counts, sure);
+        if (!sure) bank_sure = 0;
+      end
+    for (int r = 0; r < rows; r++) begin
+      d = D * b + r;
+      occ_low = hist_min(2, d, from, cycle);
+      occ_high = hist_max(2, d, from, cycle);
+      left_prev = resv_prev[d] - consumed_prev[d];
+      if (left_prev < 0) left_prev = 0;
+      free_bound = 16 - (occ_low - relay_maybe[d]) - left_prev;
+      if (free_bound < 0) free_bound = 0;
+      grant_bound_checks++;
+      if (grant_sum[b][d] > free_bound)
+        fail($sformatf("slot %0d: %0d granted for destination %0d with at most %0d free (relay %0d, reserved %0d)",
+                       cur_slot, grant_sum[b][d], d, free_bound, occ_low, left_prev));
+      exact = exact_enable && bank_sure && occ_low == occ_high && relay_maybe[d] == 0 && resv_prev_known[b]
+              && consumed_prev_change[d] < from;
+      if (exact) begin
+        grant_exact_checks++;
+        free = 16 - occ_low - left_prev;
+        if (free < 0) free = 0;
+        for (int u = 0; u < uplinks; u++) begin
+          g = 0;
+          if (conn[u]) begin
+            present = offer_state(u, b, counts, sure);
+            g = present ? field(counts, r) : 0;
+            if (g > free) g = free;
+            if (g > cap_effective()) g = cap_effective();
+            if (first_slot) g = 0;
+            free -= g;
+            if (grant_now[u][d] != g)
+              fail($sformatf("slot %0d uplink %0d: grant %0d for destination %0d, rule gives %0d",
+                             cur_slot, u, grant_now[u][d], d, g));
+          end
+        end
+      end
+    end
+  endfunction
+
+  function automatic void check_credit_word(int u, logic [47:0] w);
+    int outstanding;
+    if (w[45:43] != 3'(cur_slot))
+      fail($sformatf("uplink %0d: link credit word with slot %0d in slot %0d", u, w[45:43], cur_slot));
+    if (w[42:4] != '0)
+      fail($sformatf("uplink %0d: link credit word with nonzero bits %h", u, w));
+    if (w[3:0] == 0)
+      fail($sformatf("uplink %0d: link credit word with no credit", u));
+    if (offer_next[u] < 8)
+      fail($sformatf("uplink %0d: link credit word before the eight offer words", u));
+    promised[u] += int'(w[3:0]);
+    outstanding = promised[u] + (cycle <= promised_prev_until ? promised_prev[u] : 0);
+    if (outstanding > 4)
+      fail($sformatf("uplink %0d: %0d link credits outstanding", u, outstanding));
+  endfunction
+
+  function automatic void check_descriptor(int u, logic [47:0] w);
+    logic [33:0] value;
+    int d;
+    int st;
+    bit ok;
+    value = w[33:0];
+    d = int'(w[45:40]);
+    total_tx_desc++;
+    if (w[39:37] != 3'(cur_slot))
+      fail($sformatf("uplink %0d: descriptor %h with slot %0d in slot %0d", u, value, w[39:37], cur_slot));
+    if (w[36:34] != 0)
+      fail($sformatf("uplink %0d: descriptor %h with nonzero bits 36:34", u, value));
+    if (offer_next[u] < 8)
+      fail($sformatf("uplink %0d: descriptor %h sent before the eight offer words", u, value));
+    if (!status.exists(value)) begin
+      fail($sformatf("uplink %0d: unknown descriptor %h for %0d (corrupted or never enqueued)", u, value, d));
+      return;
+    end
+    st = status[value];
+    if (st == S_SENT) begin
+      fail($sformatf("uplink %0d: descriptor %h sent twice", u, value));
+      return;
+    end
+    if (st == S_FLUSHED) begin
+      fail($sformatf("uplink %0d: descriptor %h from before a core reset", u, value));
+      return;
+    end
+    if (st == S_DROPPED || st == S_DLV) begin
+      fail($sformatf("uplink %0d: descriptor %h was dropped or delivered, state %0d", u, value, st));
+      return;
+    end
+    if (d == cur_rack)
+      fail($sformatf("uplink %0d: descriptor for the own rack", u));
+    if (st == S_LOCAL) begin
+      ok = take_from(0, d, 0, value);
+      if (!ok) begin
+        fail($sformatf("uplink %0d: local descriptor %h for %0d out of order or wrong queue (head %h)",
+                       u, value, d, local_q[d].size() > 0 ? local_q[d][0] : 34'h0));
+        return;
+      end
+    end
+    else begin
+      ok = take_from(1, d, origin[value], value);
+      if (!ok) begin
+        fail($sformatf("uplink %0d: relay descriptor %h for %0d out of order or wrong queue", u, value, d));
+        return;
+      end
+      relay_count[d]--;
+    end
+    status[value] = S_SENT;
+    if (d == nb[u]) begin
+      if (lcredit[u] <= 0) fail($sformatf("uplink %0d: descriptor %h for the neighbor %0d without a link credit", u, value, d));
+      lcredit[u]--;
+    end
+    else begin
+      if (st == S_RELAY)
+        fail($sformatf("uplink %0d: relay descriptor %h for %0d sent to rack %0d", u, value, d, nb[u]));
+      if (icredit[u][d] <= 0)
+        fail($sformatf("uplink %0d: descriptor %h for %0d sent to rack %0d without a grant", u, value, d, nb[u]));
+      icredit[u][d]--;
+    end
+  endfunction
+
+  function automatic void observe_tx();
+    logic [47:0] w;
+    logic [47:0] w_q;
+    bit presented_new;
+    for (int u = 0; u < uplinks; u++) begin
+      w = up_tx_data[48*u +: 48];
+      w_q = tx_data_q[48*u +: 48];
+
+      // handshake
+      if (tx_valid_q[u] && !tx_ready_q[u] && !(active && cycle == slot_begin) && !flush_pending && rst_n) begin
+        if (!up_tx_valid[u]) fail($sformatf("uplink %0d: up_tx_valid fell without a transfer", u));
+        else if (w != w_q) fail($sformatf("uplink %0d: up_tx_data changed while waiting", u));
+      end
+      if (!up_tx_valid[u]) continue;
+      if ($isunknown(w)) fail($sformatf("uplink %0d: unknown bits in up_tx_data", u));
+      if (!active || !conn[u]) begin
+        fail($sformatf("uplink %0d: word %h presented with no connected neighbor", u, w));
+        continue;
+      end
+      if (cycle == slot_begin)
+        fail($sformatf("uplink %0d: word presented at the slot boundary cycle", u));
+      presented_new = !(tx_valid_q[u] && !tx_ready_q[u]) || cycle == slot_begin;
+      if (presented_new && w[47:46] == WORD_ACCEPT) check_accept(u, w);
+      if (!up_tx_ready[u]) continue;
+      if (u == trace || (trace_dest >= 0 && w[47:46] == WORD_DESC && int'(w[45:40]) == trace_dest))
+        $display("%0d tx %0d %h", cycle, u, w);
+      case (w[47:46])
+        WORD_OFFER: check_offer(u, w);
+        WORD_ACCEPT: ;
+        WORD_CREDIT: check_credit_word(u, w);
+        default: check_descriptor(u, w);
+      endcase
+    end
+  endfunction
+
+  function automatic void observe_dlv();
+    logic [33:0] value [2];
+    int source [2];
+    int n;
+    n = 0;
+    for (int l = 0; l < lanes; l++) begin
+      if (dlv_valid_q[l] && !dlv_ready_q[l] && !flush_pending && rst_n) begin
+        if (!dlv_valid[l]) fail($sformatf("delivery lane %0d: dlv_valid fell without a transfer", l));
+        else if (dlv_desc[34*l +: 34] != dlv_desc_q[34*l +: 34] || dlv_uplink[3*l +: 3] != dlv_uplink_q[3*l +: 3])
+          fail($sformatf("delivery lane %0d: word changed while waiting", l));
+      end
+      if (dlv_valid[l] && dlv_ready[l]) begin
+        value[n] = dlv_desc[34*l +: 34];
+        source[n] = int'(dlv_uplink[3*l +: 3]);
+        n++;
+      end
+    end
+    if (n == 2 && source[0] == source[1] && dlv_q[source[0]].size() >= 2
+        && value[0] == dlv_q[source[0]][1] && value[1] == dlv_q[source[0]][0]) begin
+      value[0] = dlv_q[source[0]][0];
+      value[1] = dlv_q[source[0]][1];
+    end
+    for (int i = 0; i < n; i++) begin
+      total_dlv++;
+      if (!status.exists(value[i])) begin
+        fail($sformatf("delivery %h unknown", value[i]));
+        continue;
+      end
+      if (status[value[i]] != S_DLV) begin
+        fail($sformatf("delivery %h in state %0d", value[i], status[value[i]]));
+        continue;
+      end
+      if (origin[value[i]] != source[i]) begin
+        fail($sformatf("delivery %h on dlv_uplink %0d, received on uplink %0d", value[i], source[i], origin[value[i]]));
+        continue;
+      end
+      if (!take_from(2, 0, source[i], value[i])) begin
+        fail($sformatf("delivery %h from uplink %0d out of order", value[i], source[i]));
+        continue;
+      end
+      status[value[i]] = S_SENT;
+    end
+  endfunction
+
+  // words up to P+2 belong to the old slot, so the port slot decides
+  function automatic void control_drop(bit drop);
+    if (!drop) return;
+    if (trace_control) $display("%0d control word dropped", cycle);
+    expect_control_min++;
+    expect_control_max++;
+  endfunction
+
+  function automatic void observe_rx();
+    logic [47:0] w;
+    int tag;
+    int b;
+    int d;
+    int next_slot;
+    int prev_slot;
+    bit solicited;
+    logic [33:0] value;
+    for (int u = 0; u < uplinks; u++) begin
+      if (!(up_rx_valid[u] && up_rx_ready[u])) continue;
+      w = up_rx_data[48*u +: 48];
+      if (u == trace) $display("%0d rx %0d %h", cycle, u, w);
+      if (!active && !flush_pending) begin
+        fail($sformatf("uplink %0d: bench word accepted with no slot", u));
+        continue;
+      end
+      tag = int'(w[45:43]);
+      next_slot = modulo(cur_slot + 1, D);
+      prev_slot = modulo(cur_slot - 1, D);
+      case (w[47:46])
+        WORD_OFFER: begin
+          b = int'(w[42:40]);
+          control_drop(tag != cur_slot && tag != next_slot && tag != prev_slot);
+          if (tag == cur_slot || tag == next_slot) begin
+            rx_offer[u][b][tag] = w[39:0];
+            rx_offer_time[u][b][tag] = cycle;
+            if (cycle > last_offer_time[tag]) last_offer_time[tag] = cycle;
+          end
+        end
+        WORD_ACCEPT: begin
+          b = int'(w[42:40]);
+          control_drop(tag != cur_slot && tag != prev_slot);
+          if (tag == cur_slot)
+            for (int r = 0; r < rows; r++) icredit[u][D * b + r] = field(w[39:0], r);
+        end
+        WORD_CREDIT: begin
+          control_drop(tag != cur_slot && tag != next_slot && tag != prev_slot);
+          if (tag == cur_slot) lcredit[u] += int'(w[3:0]);
+          else if (tag == next_slot) lcredit_next[u] += int'(w[3:0]);
+        end
+        default: begin
+          value = w[33:0];
+          d = int'(w[45:40]);
+          tag = int'(w[39:37]);
+          if (status.exists(value)) begin
+            fail($sformatf("bench reused descriptor %h", value));
+            continue;
+          end
+          origin[value] = u;
+          if (flush_pending) maybe[value] = 1;
+          if (d == cur_rack) begin
+            status[value] = S_DLV;
+            dlv_q[u].push_back(value);
+            total_dlv_rx++;
+            if (tag == cur_slot && promised[u] > 0) promised[u]--;
+            else if (tag == modulo(cur_slot - 1, D) && promised_prev[u] > 0) promised_prev[u]--;
+          end
+          else begin
+            total_relay++;
+            solicited = 0;
+            if (tag == cur_slot && relay_used_now[u][d] < grant_now[u][d]) begin
+              solicited = 1;
+              relay_used_now[u][d]++;
+            end
+            else if (tag == modulo(cur_slot - 1, D) && relay_used_prev[u][d] < grant_prev[u][d]) begin
+              solicited = 1;
+              relay_used_prev[u][d]++;
+            end
+            if (tag == cur_slot && consumed_cur[d] < resv_cur[d]) begin
+              consumed_cur[d]++;
+              consumed_cur_change[d] = cycle;
+            end
+            else if (tag == modulo(cur_slot - 1, D) && consumed_prev[d] < resv_prev[d]) begin
+              consumed_prev[d]++;
+              consumed_prev_change[d] = cycle;
+            end
+            if (relay_count[d] - relay_maybe[d] >= 16) begin
+              if (solicited)
+                fail($sformatf("uplink %0d: granted relay descriptor for %0d finds %0d stored", u, d, relay_count[d]));
+              status[value] = S_DROPPED;
+              expect_relay_drop++;
+            end
+            else begin
+              if (!solicited) unsolicited_stored++;
+              status[value] = S_RELAY;
+              // A queue in an array whose size is not a power of two loses its
+              // old entries on push_back in Verilator 5.046, so the queue is
+              // copied, grown and written back.
+              begin
+                logic [33:0] grown [$];
+                grown = relay_q[d][u];
+                grown.push_back(value);
+                relay_q[d][u] = grown;
+              end
+              relay_count[d]++;
+              if (flush_pending) relay_maybe[d]++;
+            end
+          end
+        end
+      endcase
+    end
+  endfunction
+
+  function automatic void observe_enq();
+    logic [33:0] value;
+    int d;
+    if (!(enq_valid && enq_ready)) return;
+    value = enq_desc;
+    d = int'(enq_dest);
+    if (status.exists(value)) begin
+      fail($sformatf("bench reused descriptor %h", value));
+      return;
+    end
+    total_enq++;
+    origin[value] = -1;
+    if (flush_pending) maybe[value] = 1;
+    if (d == int'(cfg_rack) || d >= RACKS) begin
+      recent_dest[1] = recent_dest[0];
+      recent_dest[0] = -1;
+      status[value] = S_DROPPED;
+      expect_dest++;
+      return;
+    end
+    recent_dest[1] = recent_dest[0];
+    recent_dest[0] = d;
+    status[value] = S_LOCAL;
+    begin
+      logic [33:0] grown [$];
+      grown = local_q[d];
+      grown.push_back(value);
+      local_q[d] = grown;
+    end
+    last_enq[d] = cycle;
+    if (d == trace_dest) $display("%0d enq %0d %h", cycle, d, value);
+    if (flush_pending) local_maybe[d]++;
+  endfunction
+
+  function automatic int unadmitted(int d);
+    return int'(recent_dest[0] == d) + int'(recent_dest[1] == d);
+  endfunction
+
+  function automatic void check_enq_full();
+    int a;
+    int b;
+    if (in_reset || flush_pending) enq_full_check = 0;
+    if (!enq_full_check) begin
+      if (cycle >= enq_full_from && !flush_pending) enq_full_check = 1;
+      return;
+    end
+    for (int d = 0; d < racks; d++) begin
+      a = local_after[d][int'((cycle - 1) % 4)];
+      b = local_after[d][int'((cycle - 2) % 4)];
+      if ((a >= 12) != (b >= 12)) crossed[d] = cycle - 1;
+      if (a >= 12 && b >= 12 && !enq_full[d])
+        fail($sformatf("enq_full[%0d] low with %0d queued since cycle %0d", d, a, crossed[d]));
+      if (enq_full[d] && local_maybe[d] == 0) begin
+        bit below;
+        below = 1;
+        for (int t = 1; t <= 7; t++)
+          if (local_upper[d][int'((cycle - t) % 8)] >= 12) below = 0;
+        if (below)
+          fail($sformatf("enq_full[%0d] high with %0d queued for seven cycles", d, local_upper[d][int'((cycle - 1) % 8)]));
+      end
+    end
+  endfunction
+
+  function automatic void check_reset_window();
+    if (rst_n || !in_reset || cycle < reset_fall + RESET_LATENCY) return;
+    if (up_rx_ready != 0) fail($sformatf("up_rx_ready %b during core reset", up_rx_ready));
+    if (enq_ready) fail("enq_ready high during core reset");
+    if (up_tx_valid != 0) fail($sformatf("up_tx_valid %b during core reset", up_tx_valid));
+    if (dlv_valid != 0) fail($sformatf("dlv_valid %b during core reset", dlv_valid));
+  endfunction
+
+  function automatic void check_unknown();
+    if (flush_pending || in_reset) return;
+    if ($isunknown(up_tx_valid)) fail("up_tx_valid unknown");
+    if ($isunknown(up_rx_ready)) fail("up_rx_ready unknown");
+    if ($isunknown(enq_ready)) fail("enq_ready unknown");
+    if ($isunknown(enq_full)) fail("enq_full unknown");
+    if ($isunknown(dlv_valid)) fail("dlv_valid unknown");
+    for (int l = 0; l < lanes; l++)
+      if (dlv_valid[l] === 1'b1 && ($isunknown(dlv_desc[34*l +: 34]) || $isunknown(dlv_uplink[3*l +: 3])))
+        fail($sformatf("delivery lane %0d: unknown data", l));
+  endfunction
+
+  always @(posedge tick) begin
+    // reset
+    if (!rst_n && !in_reset) begin
+      in_reset = 1;
+      reset_fall = cycle;
+      flush_pending = 1;
+      recent_dest = '{-1, -1};
+    end
+    if (rst_n) in_reset = 0;
+    if (flush_pending && rst_n && cycle >= reset_fall + RESET_LATENCY) begin
+      flush_pending = 0;
+      started = 1;
+      flush();
+    end
+    check_reset_window();
+
+    // slot boundaries
+    if (slot_pulse && rst_n && !flush_pending) begin
+      if (cfg_enable) begin
+        pending = 1;
+        pending_active = 1;
+        pending_boundary = cycle + 3;
+        pending_pulse = cycle;
+        pending_slot = int'(slot_id);
+        pending_rack = int'(cfg_rack);
+      end
+      else if (active) begin
+        pending = 1;
+        pending_active = 0;
+        pending_boundary = cycle + 3;
+      end
+    end
+    if (pending && cycle == pending_boundary) start_slot();
+    if (active && !missing_done && cycle >= slot_pulse_cycle + 2 + cfg_deadline + MARGIN_AFTER + 8) count_missing();
+    if (active && up_tx_ready != 8'hFF) ready_dip = 1;
+
+    if (started) begin
+      check_unknown();
+      observe_tx();
+      observe_dlv();
+      observe_rx();
+      observe_enq();
+    end
+
+    for (int d = 0; d < racks; d++) begin
+      local_hist[d][int'(cycle % HIST)] = local_q[d].size();
+      local_low_hist[d][int'(cycle % HIST)] = local_q[d].size() - local_maybe[d] - unadmitted(d);
+      relay_hist[d][int'(cycle % HIST)] = relay_count[d];
+      local_after[d][int'(cycle % 4)] = local_q[d].size() - local_maybe[d] - unadmitted(d);
+      local_upper[d][int'(cycle % 8)] = local_q[d].size();
+      local_pops[d][int'((cycle + 1) % HIST)] = 0;
+    end
+    check_enq_full();
+
+    tx_valid_q = up_tx_valid;
+    tx_ready_q = up_tx_ready;
+    tx_data_q = up_tx_data;
+    dlv_valid_q = dlv_valid;
+    dlv_ready_q = dlv_ready;
+    dlv_desc_q = dlv_desc;
+    dlv_uplink_q = dlv_uplink;
+  end
+
+  // queries from the test sequences
+  function automatic int queued();
+    int n;
+    n = 0;
+    for (int d = 0; d < racks; d++) begin
+      n += local_q[d].size() - local_maybe[d];
+      n += relay_count[d] - relay_maybe[d];
+    end
+    for (int u = 0; u < uplinks; u++) n += dlv_q[u].size();
+    return n;
+  endfunction
+
+  function automatic int local_queued(int d);
+    return local_q[d].size();
+  endfunction
+
+  function automatic int relay_queued(int d);
+    return relay_count[d];
+  endfunction
+
+  function automatic void final_check();
+    int left;
+    end_slot();
+    active = 0;
+    left = 0;
+    for (int d = 0; d < racks; d++) begin
+      if (local_q[d].size() - local_maybe[d] > 0) begin
+        left++;
+        fail($sformatf("local queue %0d still holds %0d descriptors", d, local_q[d].size()));
+      end
+      if (relay_count[d] - relay_maybe[d] > 0) begin
+        left++;
+        fail($sformatf("relay queue %0d still holds %0d descriptors", d, relay_count[d]));
+      end
+    end
+    for (int u = 0; u < uplinks; u++)
+      if (dlv_q[u].size() > 0) begin
+        int real_left;
+        real_left = 0;
+        for (int i = 0; i < dlv_q[u].size(); i++) if (!maybe.exists(dlv_q[u][i])) real_left++;
+        if (real_left > 0) fail($sformatf("%0d deliveries from uplink %0d never left", real_left, u));
+      end
+  endfunction
+
+endmodule
