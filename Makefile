@@ -16,7 +16,23 @@ export RSS_SDC := $(SDC)
 ci:
 	bash tests/ci.sh
 
-.PHONY: ci floorplan pdn scan place stitch dplace cts route final finish picture check clean FORCE
+# protocol models, outside continuous integration
+model:
+	$(MAKE) -C model
+
+# whole sign-off of the routed level, then the project's own checks of it
+signoff: $(BUILD)/final.gds
+	signoff run signoff/rss.toml --out build/signoff/rss
+	$(MAKE) check-routed
+
+.PHONY: check-routed
+check-routed: $(BUILD)/final.odb $(BUILD)/final.def flow/check_routed.tcl flow/clock_layers.py
+	@mkdir -p $(BUILD)/logs
+	@$(PNR) flow/check_routed.tcl > $(BUILD)/logs/check_routed.log 2>&1; status=$$?; \
+	  grep -E '^(pass|FAIL|check|clock trunks)' $(BUILD)/logs/check_routed.log; \
+	  python3 flow/clock_layers.py $(BUILD)/final.def $(BUILD)/clock_trunks.txt || status=1; exit $$status
+
+.PHONY: picture-routed ci model signoff floorplan pdn scan place stitch dplace cts route final finish picture check clean FORCE
 
 # stages
 # Each stage saves a database. Its stamp holds the hash of its inputs, and
@@ -82,6 +98,15 @@ flow-checks: $(BUILD)/dplace.odb flow/ci_checks.tcl
 	    echo "FAIL: a constraint matches nothing"; exit 1; fi; exit $$status
 
 picture: $(PICTURE)
+
+ROUTED_PICTURE ?= runs/rss_routed.png
+picture-routed: $(ROUTED_PICTURE)
+
+$(ROUTED_PICTURE): $(BUILD)/final.def flow/picture.tcl
+	@mkdir -p $(BUILD)/picture $(dir $@)
+	QT_QPA_PLATFORM=offscreen RSS_PICTURE_STAGE=final RSS_PICTURE=$(abspath $(BUILD)/picture/routed.png) \
+	  $(OPENROAD) -no_splash -exit flow/picture.tcl > $(BUILD)/logs/picture_routed.log 2>&1
+	magick $(BUILD)/picture/routed.png -resize 800x -colors 16 -define png:compression-level=9 PNG8:$@
 
 $(PICTURE): $(BUILD)/dplace.def flow/picture.tcl
 	@mkdir -p $(BUILD)/picture $(dir $@)

@@ -3,7 +3,7 @@ Hornshark-RSS interface
 
 This document defines what is seen at the ports and registers of ``rss``,
 fully enough to verify the block from. Behaviour behind it is in
-:doc:`specification`. ``RACKS`` is 64 unless stated, so ``D`` is 8.
+:doc:`specification`. ``RACKS`` is 48 unless stated, so ``D`` is 6.
 
 All ports except ``hclk``, ``scan_en``, ``scan_in`` and ``scan_out`` are
 registered inside the block. Inputs are sampled on the rising edge of their
@@ -181,6 +181,8 @@ Receive rules
    * - offer, slot current or next
      - kept as the offer of ``u`` for its bank; a later word of the same slot
        and bank replaces it
+   * - offer, accept or link credit, previous slot
+     - dropped without counting
    * - offer, other slot
      - dropped, ``CNT_CONTROL`` counts it
    * - accept, slot current
@@ -224,11 +226,14 @@ Local enqueue
 -------------
 
 ``enq_ready`` is low while the two-entry input buffer is full, and while the
-block is in core reset. A descriptor for a local queue that holds 16 waits at
-the head of the buffer. A descriptor for ``R`` or for ``RACKS`` or above is
-dropped and counted in ``CNT_DEST``. ``enq_full[d]`` rises at most two cycles
-after the 12th descriptor for ``d`` is accepted, and falls at most two cycles
-after the count drops below 12. A buffer manager that sends no descriptor for
+block is in core reset. The occupancy of local queue ``d`` counts descriptors
+admitted out of the input buffer and not yet accepted at ``up_tx``. A
+descriptor for a local queue that holds 16 waits at the head of the buffer. A
+descriptor for ``R`` or for ``RACKS`` or above is dropped and counted in
+``CNT_DEST``. ``enq_full[d]`` rises at most two cycles after the 12th
+descriptor for ``d`` is admitted, and falls at most four cycles after the
+``up_tx`` acceptance that brings the occupancy below 12. Offers count the same
+occupancy. A buffer manager that sends no descriptor for
 ``d`` from the cycle in which it sees ``enq_full[d]`` high never sees
 ``enq_ready`` fall for a full queue.
 
@@ -286,7 +291,7 @@ the clock crossing, so their accesses take several ``hclk`` cycles with
      - clk
      - RW
      - 2
-     - [4:0] grant cap per uplink and destination, 1 to 16 (0 acts as 1, above 16 as 16)
+     - [4:0] grant cap per uplink and destination, 1 to 16; a write of 0 stores 1 and a write above 16 stores 16
    * - 0x10C
      - ``IRQ_ENABLE``
      - clk

@@ -29,7 +29,7 @@ Parameters
      - Value
      - Meaning
    * - ``RACKS``
-     - 64 (48, 56 or 64 allowed)
+     - 48 (48, 56 or 64 allowed)
      - destinations tracked
    * - ``D``
      - ``RACKS/8``
@@ -51,6 +51,46 @@ Destination ``d`` lives in bank ``d / D`` at row ``d % D``. Queue ``q`` (0
 local, 1 relay), entry ``i`` of that row sits at SRAM address
 ``{row[2:0], q, i[3:0]}``. With ``D`` below 8 the upper rows of each SRAM are
 unused.
+
+Size
+----
+
+``RACKS`` was set from the first full syntheses of the RTL, at the SS corner
+with the registers kept for sign-off. The figures below come from those runs,
+before the last changes to the crossbar and the uplink slice. The requirement's 50,000
+cells is an estimate, and the planned size in the specification's limits is
+100,000 cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``RACKS``
+     - Clock gates
+     - Cells
+     - Registers
+     - Cell area (um2)
+   * - 64
+     - as written (20)
+     - 155,987
+     - 30,115
+     - 24,022
+   * - 64
+     - inferred for 16 bits or more
+     - 134,850
+     - not recorded
+     - not recorded
+   * - 48
+     - inferred for 16 bits or more
+     - 112,419
+     - 26,464
+     - 19,139
+
+48 racks come nearest the estimate. About a quarter of the cells are the
+inverters behind the kit's flops, which have only an inverted output, and the
+block holds about 26,000 register bits: per-queue pointers and counts, credits
+per uplink and destination, the offer, accept and transmit buffers of each
+uplink slice, and the reservation tables. The design is therefore about twice
+the estimate at its smallest allowed size, and nothing was cut to reach it.
 
 Schedule
 --------
@@ -128,8 +168,10 @@ Offers
    ``R``. Every connected uplink carries the same eight words.
 
 Offer receipt
-   An offer word is kept when its slot is the current or the next slot, and
-   is otherwise dropped and counted. Each uplink keeps one word per bank. A
+   An offer word is kept when its slot is the current or the next slot. A
+   control word of the previous slot is normal at the slot boundary, where the
+   neighbors' pulses are skewed, and is dropped without being counted. A
+   control word of any other slot is dropped and counted. Each uplink keeps one word per bank. A
    word of the next slot, from a neighbor whose pulse leads, is kept and used
    once the local slot has advanced. ``DEADLINE`` plus 16 cycles must be less
    than the slot length, so that a next-slot word never meets a current-slot
@@ -317,8 +359,9 @@ Transmit order
 Local enqueue
 -------------
 
-The enqueue port counts the occupancy of each local queue from acceptance at
-the port to acceptance at ``up_tx``. A descriptor for a queue whose count is
+The enqueue port counts the occupancy of each local queue from admission out
+of its two-entry input buffer to acceptance at ``up_tx``. Admission checks the
+count in the same cycle, so the count never passes 16. A descriptor for a queue whose count is
 16 waits in the port with ``enq_ready`` low, and none is overwritten or
 dropped. ``enq_full[d]`` is high while the count of ``d`` is 12 or more. The
 margin ``L = 4`` covers the flag's register, the two-entry input buffer and
@@ -330,7 +373,8 @@ Delivery
 --------
 
 Each uplink slice puts deliveries into its four-entry delivery FIFO. The
-delivery port merges the eight FIFOs into two lanes by rotating priority,
+delivery port merges the eight FIFOs into two lanes, four uplinks to a lane
+by rotating priority,
 because in a uniformly loaded fabric a rack receives as much as it enqueues,
 one descriptor per cycle, and the two lanes leave room for bursts.
 
@@ -478,8 +522,11 @@ Clocks, resets and modes
      - 10 ns
 
 The clocks are asynchronous. Resets are synchronous and active low:
-``rst_n`` for ``clk`` and ``hresetn`` for ``hclk``. Each is registered and
-pipelined through ``rss_reset`` on its ungated clock. Every clock gate's
+``rst_n`` for ``clk`` and ``hresetn`` for ``hclk``. ``rst_n`` is registered
+at the port and passes two more stages on the free clock, which gives the
+synthesis tool room to buffer it across the die. ``hresetn`` has only its port
+register, so that the AHB slave takes a transfer in the first cycle after
+``hresetn`` rises, as an AHB master expects. Every clock gate's
 enable includes its domain's reset, so a reset reaches registers behind an
 idle gate.
 

@@ -129,6 +129,10 @@ Uplink slice ``rss_uplink`` (instance ``u``)
      - 1, 1
      - counter strobes
 
+A control word in the second entry of the receive buffer is decoded past a
+descriptor that waits for room in its FIFO, so that offers and accepts are
+not held up behind relay traffic.
+
 The offer bus is valid from the cycle after ``slot_start`` until the next
 ``slot_start``, and shows bank ``(n mod 8)`` in the ``n``-th cycle. A slice
 takes bank ``b`` into its transmit port register when it has sent banks 0 to
@@ -150,7 +154,10 @@ Inputs: slot information, ``cfg_deadline``, ``cfg_cap``, every slice's
 Enqueue port ``rss_local``
 --------------------------
 
-Ports ``enq_*``, ``enq_full`` and ``dlv_*``. Outputs ``loc_valid``,
+Ports ``enq_*``, ``enq_full`` and ``dlv_*``. Delivery lane 0 carries the
+deliveries of uplinks 0 to 3 and lane 1 those of uplinks 4 to 7, each by
+rotating priority, so the words of one uplink keep their order whatever the
+lanes' ready inputs do. The lane buffers are the port registers. Outputs ``loc_valid``,
 ``loc_dest``, ``loc_desc`` toward the crossbar with ``loc_ready`` back
 (stream). Inputs every slice's ``tacc_*`` (local queue only) and
 ``dlvq_*`` streams. Drives the offer bus ``ofb_*``.
@@ -160,9 +167,13 @@ Enqueue crossbar ``rss_enq_xbar``
 
 Sources: ``loc_*`` and eight ``rel_*`` streams. Per bank a write stream
 ``wr_valid``, ``wr_ready``, ``wr_row[2:0]``, ``wr_queue``, ``wr_dest[5:0]``,
-``wr_desc[33:0]``. Per bank a write goes to the local source unless a relay
-source has waited two cycles, then to the relay source that has waited
-longest, ties in uplink order.
+``wr_desc[33:0]``. Local descriptors wait in a six-entry queue for each bank,
+so a local write that waits for one bank holds up no other, and ``loc_ready``
+falls while any of these queues is full. Per bank a write goes to the local
+queue unless a relay source has waited two cycles, then to the relay source
+that has waited longest, ties in uplink order. A local write that has waited
+three cycles takes the next open write before any relay source, which leaves
+relay sources at least three writes in four.
 
 Queue bank ``rss_bank`` (instance ``b``)
 ----------------------------------------

@@ -45,7 +45,9 @@ verdict [expr {$slvt_share <= 35.0}] [format "SLVT share %.1f%% of %d instances 
 
 # transitions
 # The grade's limits are in the constraints, 80 ps on data and 50 ps on clock.
-set slew_report [sta::with_output_to_variable report_check_types -max_slew -violators]
+sta::with_output_to_variable slew_report {
+  report_check_types -max_slew -violators
+}
 set slew_misses [regexp -all -line {VIOLATED} $slew_report]
 verdict [expr {$slew_misses == 0}] "transition limits: $slew_misses pins over"
 if {$slew_misses} {

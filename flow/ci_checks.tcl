@@ -15,7 +15,9 @@ proc expect {condition message} {
 
 # constraints
 # check_setup warns with a count for each kind of gap; any count fails.
-set setup_report [sta::with_output_to_variable check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks]
+sta::with_output_to_variable setup_report {
+  check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
+}
 expect {[string trim $setup_report] eq ""} "check_setup finds no unconstrained endpoint, unclocked register, loop or stray clock"
 if {[string trim $setup_report] ne ""} {
   puts $setup_report

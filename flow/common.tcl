@@ -25,6 +25,36 @@ foreach tag $vt_tags {
 }
 lappend liberty_files $platform_dir/lib/NLDM/fakeram7_256x34.lib
 
+# fast corner
+# Hold is signed at FF fresh as well as SS aged, and the SRAM inputs miss it
+# only at FF, so the clock tree and routing stages time both.
+set fast_liberty_files {}
+foreach tag $vt_tags {
+  foreach group {AO INVBUF OA SIMPLE} {
+    lappend fast_liberty_files {*}[glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${tag}VT_FF_nldm_*.lib.gz]
+  }
+  lappend fast_liberty_files $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${tag}VT_FF_nldm_220123.lib
+}
+lappend fast_liberty_files $platform_dir/lib/NLDM/fakeram7_256x34.lib
+
+proc read_views_corners {} {
+  define_corners slow fast
+  foreach file $::lef_files {
+    read_lef $file
+  }
+  foreach file $::liberty_files {
+    read_liberty -corner slow $file
+  }
+  foreach file $::fast_liberty_files {
+    read_liberty -corner fast $file
+  }
+}
+
+proc read_stage_corners {name} {
+  read_views_corners
+  read_db $::build_dir/$name.odb
+}
+
 proc read_views {} {
   foreach file $::lef_files {
     read_lef $file

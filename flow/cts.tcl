@@ -1,5 +1,5 @@
 source flow/common.tcl
-read_stage dplace
+read_stage_corners dplace
 read_timing
 set_dont_use $dont_use_cells
 
@@ -29,6 +29,13 @@ estimate_parasitics -placement
 # setup and hold repair
 repair_timing -setup -setup_margin 20 -skip_pin_swap
 repair_timing -hold -hold_margin 15
+
+# transitions after repair
+# Setup repair takes out buffers that it finds idle, the scan enable's tree
+# among them, because scan_en is a constant in this mode. The fanout bound
+# rebuilds that tree before legalisation.
+set_max_fanout 24 [current_design]
+repair_design -slew_margin 20 -cap_margin 10
 detailed_placement
 check_placement -verbose
 

@@ -10,7 +10,12 @@ set_routing_layers -signal M2-M7
 # gives it a buffer tree.
 set_max_fanout 24 [current_design]
 estimate_parasitics -placement
-repair_design -slew_margin 10 -cap_margin 10
+
+# port buffers
+# Every port that switches meets a buffer of its own, so the outside load
+# and driver see one cell and the logic behind it sees one pin.
+buffer_ports
+repair_design -slew_margin 20 -cap_margin 10
 
 # legal placement
 detailed_placement

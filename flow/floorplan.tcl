@@ -9,7 +9,7 @@ link_design rss
 # the repaired area after detailed placement, measured on a trial run, plus 9%
 # for the clock tree, the hold buffers at the SRAM pins and in the scan paths,
 # and the repair after the tree.
-set routed_cell_area 23700.0
+set routed_cell_area 26000.0
 set macro_area 0.0
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]

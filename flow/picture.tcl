@@ -7,7 +7,8 @@ foreach tag {R L SL} {
   read_lef $platform_dir/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
 }
 read_lef $platform_dir/lef/fakeram7_256x34.lef
-read_def $build_dir/dplace.def
+set stage [expr {[info exists ::env(RSS_PICTURE_STAGE)] ? $::env(RSS_PICTURE_STAGE) : "dplace"}]
+read_def $build_dir/$stage.def
 
 # cells and macros, without the grid and pins
 set hidden {Layers/M1 Layers/M2 Layers/M4 Layers/M5 Layers/M8 Layers/M9 Nets/Power Nets/Ground Misc/Instances/Pins}

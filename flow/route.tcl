@@ -1,5 +1,5 @@
 source flow/common.tcl
-read_stage cts
+read_stage_corners cts
 set ::clock_tree_built 1
 read_timing
 set_propagated_clock [all_clocks]
@@ -15,9 +15,10 @@ report_worst_slack -max
 report_worst_slack -min
 
 # repair on routed estimates
-repair_design -slew_margin 10 -cap_margin 10
+set_max_fanout 24 [current_design]
 repair_timing -setup -setup_margin 10 -skip_pin_swap
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 15
+repair_design -slew_margin 25 -cap_margin 10
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental

@@ -24,9 +24,9 @@ module rss_bm
   int ready_mode = 0;
   int ready_percent = 70;
 
-  bit holding;
-  longint accepted;
-  longint ready_low_cycles;
+  bit holding = 0;
+  longint accepted = 0;
+  longint ready_low_cycles = 0;
 
   initial begin
     enq_valid = 0;
@@ -40,7 +40,7 @@ module rss_bm
 
   function automatic int pick();
     int choices [$];
-    int d;
+    int d = 0;
     for (int i = 0; i < racks; i++) begin
       d = i;
       if (d == int'(cfg_rack)) continue;
@@ -53,7 +53,7 @@ module rss_bm
   endfunction
 
   always @(posedge tick_drive) begin
-    int d;
+    int d = 0;
     if (!holding && mode != 0 && chance(percent)) begin
       d = -1;
       if (mode == 2) begin

@@ -39,12 +39,12 @@ module rss_fabric
   logic [47:0] inject_q [UPLINKS][$];
 
   // neighbor sessions
-  bit dut_active;
-  longint boundary_at;
-  int boundary_slot;
-  bit boundary_active;
-  longint last_pulse;
-  int last_pulse_slot;
+  bit dut_active = 0;
+  longint boundary_at = 0;
+  int boundary_slot = 0;
+  bit boundary_active = 0;
+  longint last_pulse = 0;
+  int last_pulse_slot = 0;
   bit session_on [UPLINKS];
   int session_slot [UPLINKS];
   int session_rack [UPLINKS];
@@ -68,8 +68,8 @@ module rss_fabric
   bit presented [UPLINKS];
   logic [47:0] word [UPLINKS];
 
-  bit in_reset;
-  longint reset_fall;
+  bit in_reset = 0;
+  longint reset_fall = 0;
 
   initial begin
     for (int u = 0; u < uplinks; u++) begin
@@ -104,7 +104,7 @@ module rss_fabric
   endfunction
 
   function automatic void start_session(int u, int s);
-    int rack;
+    int rack = 0;
     end_session(u);
     rack = int'(cfg_rack);
     session_slot[u] = s;
@@ -127,8 +127,8 @@ module rss_fabric
   endfunction
 
   function automatic int offer_count(int u, int d);
-    int rack;
-    int s;
+    int rack = 0;
+    int s = 0;
     rack = session_rack[u];
     s = session_slot[u];
     if (d == rack || meets(rack, d, s)) return 0;
@@ -142,10 +142,10 @@ module rss_fabric
 
   function automatic logic [39:0] grants(int u, logic [39:0] counts, int b);
     logic [39:0] g;
-    int rack;
-    int d;
-    int o;
-    int f;
+    int rack = 0;
+    int d = 0;
+    int o = 0;
+    int f = 0;
     g = '0;
     rack = session_rack[u];
     for (int r = 0; r < rows; r++) begin
@@ -163,8 +163,8 @@ module rss_fabric
   endfunction
 
   function automatic bit next_word(int u, output logic [47:0] w);
-    int s;
-    int avail;
+    int s = 0;
+    int avail = 0;
     logic [39:0] counts;
     s = session_slot[u];
     if (inject_q[u].size() > 0) begin
@@ -205,7 +205,7 @@ module rss_fabric
   endfunction
 
   function automatic void sessions();
-    bit pulse_now;
+    bit pulse_now = 0;
     pulse_now = slot_pulse && rst_n && !in_reset;
     if (pulse_now) begin
       if (cfg_enable) begin
@@ -305,8 +305,8 @@ module rss_fabric
 
   always @(posedge tick_observe) begin
     logic [47:0] w;
-    int tag;
-    int b;
+    int tag = 0;
+    int b = 0;
     for (int u = 0; u < uplinks; u++) begin
       if (up_rx_valid[u] && up_rx_ready[u]) presented[u] = 0;
       if (!(up_tx_valid[u] && up_tx_ready[u]) || in_reset) continue;

@@ -63,41 +63,41 @@ module rss_ref
   int relay_hist [RACKS][HIST];
 
   // totals since the last core reset
-  longint total_enq;
-  longint total_relay;
-  longint total_tx_desc;
-  longint total_dlv;
-  longint total_dlv_rx;
-  int expect_relay_drop;
-  int expect_dest;
-  int expect_control_min;
-  int expect_control_max;
-  int expect_missing_min;
-  int expect_missing_max;
-  int unsolicited_stored;
+  longint total_enq = 0;
+  longint total_relay = 0;
+  longint total_tx_desc = 0;
+  longint total_dlv = 0;
+  longint total_dlv_rx = 0;
+  int expect_relay_drop = 0;
+  int expect_dest = 0;
+  int expect_control_min = 0;
+  int expect_control_max = 0;
+  int expect_missing_min = 0;
+  int expect_missing_max = 0;
+  int unsolicited_stored = 0;
 
   // reset
-  bit in_reset;
-  longint reset_fall;
-  bit flush_pending;
+  bit in_reset = 0;
+  longint reset_fall = 0;
+  bit flush_pending = 0;
 
   // port slot
-  bit active;
-  int cur_slot;
-  int cur_rack;
-  longint slot_pulse_cycle;
-  longint slot_begin;
-  int slot_count;
+  bit active = 0;
+  int cur_slot = 0;
+  int cur_rack = 0;
+  longint slot_pulse_cycle = 0;
+  longint slot_begin = 0;
+  int slot_count = 0;
   int nb [UPLINKS];
   bit conn [UPLINKS];
-  int self_uplink;
-  int connected_count;
-  bit pending;
-  bit pending_active;
-  longint pending_boundary;
-  longint pending_pulse;
-  int pending_slot;
-  int pending_rack;
+  int self_uplink = 0;
+  int connected_count = 0;
+  bit pending = 0;
+  bit pending_active = 0;
+  longint pending_boundary = 0;
+  longint pending_pulse = 0;
+  int pending_slot = 0;
+  int pending_rack = 0;
 
   // transmit side, per slot
   int offer_next [UPLINKS];
@@ -112,9 +112,9 @@ module rss_ref
   int grant_prev [UPLINKS][RACKS];
   int relay_used_now [UPLINKS][RACKS];
   int relay_used_prev [UPLINKS][RACKS];
-  bit ready_dip;
-  bit missing_done;
-  bit offers_clear;
+  bit ready_dip = 0;
+  bit missing_done = 0;
+  bit offers_clear = 0;
 
   // credits held by the block
   int icredit [UPLINKS][RACKS];
@@ -122,7 +122,7 @@ module rss_ref
   int lcredit_next [UPLINKS];
   int promised [UPLINKS];
   int promised_prev [UPLINKS];
-  longint promised_prev_until;
+  longint promised_prev_until = 0;
 
   // offers received, by slot tag
   logic [39:0] rx_offer [UPLINKS][8][8];
@@ -140,15 +140,15 @@ module rss_ref
   bit resv_cur_known [8];
 
   // results
-  int worst_latency;
-  int latency_slots;
-  int grant_exact_checks;
+  int worst_latency = 0;
+  int latency_slots = 0;
+  int grant_exact_checks = 0;
   bit exact_enable = 1;
   // the first slot after the enable rises grants nothing
-  bit first_slot;
+  bit first_slot = 0;
   bit latency_with_missing = 0;
-  int missing_this_slot;
-  int grant_bound_checks;
+  int missing_this_slot = 0;
+  int grant_bound_checks = 0;
 
   // handshake history
   logic [7:0] tx_valid_q;
@@ -158,8 +158,8 @@ module rss_ref
   logic [1:0] dlv_ready_q;
   logic [67:0] dlv_desc_q;
   logic [5:0] dlv_uplink_q;
-  bit enq_full_check;
-  longint enq_full_from;
+  bit enq_full_check = 0;
+  longint enq_full_from = 0;
 
   int local_after [RACKS][4];
   int local_upper [RACKS][8];
@@ -173,8 +173,8 @@ module rss_ref
   longint crossed [RACKS];
 
   int trace = -1;
-  bit trace_control;
-  bit started;
+  bit trace_control = 0;
+  bit started = 0;
   int trace_dest = -1;
 
   initial begin
@@ -327,8 +327,8 @@ module rss_ref
   // entries that a core reset may or may not have flushed are skipped when a later one leaves
   function automatic bit take_from(input int kind, input int d, input int u, input logic [33:0] value);
     logic [33:0] q [$];
-    bit is_relay;
-    bit found;
+    bit is_relay = 0;
+    bit found = 0;
     is_relay = (kind == 1);
     case (kind)
       0: q = local_q[d];
@@ -378,7 +378,7 @@ module rss_ref
   endfunction
 
   function automatic int hist_min(int which, int d, longint from, longint upto);
-    int m;
+    int m = 0;
     m = 1000;
     for (longint t = from; t <= upto; t++)
       if (t >= 0 && cycle - t < HIST && hist_value(which, d, t) < m) m = hist_value(which, d, t);
@@ -386,7 +386,7 @@ module rss_ref
   endfunction
 
   function automatic int hist_max(int which, int d, longint from, longint upto);
-    int m;
+    int m = 0;
     m = -1;
     for (longint t = from; t <= upto; t++)
       if (t >= 0 && cycle - t < HIST && hist_value(which, d, t) > m) m = hist_value(which, d, t);
@@ -395,10 +395,10 @@ module rss_ref
 
   // slot bookkeeping
   function automatic void count_missing();
-    longint deadline_at;
-    int missing_sure;
-    int missing_maybe;
-    longint t_w;
+    longint deadline_at = 0;
+    int missing_sure = 0;
+    int missing_maybe = 0;
+    longint t_w = 0;
     missing_done = 1;
     deadline_at = slot_pulse_cycle + 2 + cfg_deadline;
     missing_sure = 0;
@@ -420,8 +420,8 @@ module rss_ref
   endfunction
 
   function automatic void end_slot();
-    int lat;
-    bit all_offers;
+    int lat = 0;
+    bit all_offers = 0;
     if (!active) return;
     if (!missing_done) count_missing();
     all_offers = offers_clear;
@@ -455,8 +455,8 @@ module rss_ref
   endfunction
 
   function automatic void start_slot();
-    int prev_slot;
-    bit was_active;
+    int prev_slot = 0;
+    bit was_active = 0;
     end_slot();
     was_active = active;
     pending = 0;
@@ -520,11 +520,11 @@ module rss_ref
 
   // words presented by the block
   function automatic void check_offer(int u, logic [47:0] w);
-    int b;
-    int d;
-    int count;
-    int low;
-    int high;
+    int b = 0;
+    int d = 0;
+    int count = 0;
+    int low = 0;
+    int high = 0;
     b = int'(w[42:40]);
     if (w[45:43] != 3'(cur_slot))
       fail($sformatf("uplink %0d: offer word with slot %0d in slot %0d", u, w[45:43], cur_slot));
@@ -562,9 +562,9 @@ module rss_ref
   endfunction
 
   function automatic bit offer_state(int u, int b, output logic [39:0] counts, output bit sure);
-    longint t_w;
-    longint deadline_at;
-    longint all_present;
+    longint t_w = 0;
+    longint deadline_at = 0;
+    longint all_present = 0;
     counts = '0;
     sure = 1;
     deadline_at = slot_pulse_cycle + 2 + cfg_deadline;
@@ -584,12 +584,12 @@ module rss_ref
   endfunction
 
   function automatic void check_accept(int u, logic [47:0] w);
-    int b;
-    int d;
-    int g;
+    int b = 0;
+    int d = 0;
+    int g = 0;
     logic [39:0] counts;
-    bit present;
-    bit sure;
+    bit present = 0;
+    bit sure = 0;
     b = int'(w[42:40]);
     if (w[45:43] != 3'(cur_slot))
       fail($sformatf("uplink %0d: accept word with slot %0d in slot %0d", u, w[45:43], cur_slot));
@@ -622,19 +622,19 @@ module rss_ref
 
   // the grant rule, applied once every connected uplink has shown bank b
   function automatic void check_grants(int b);
-    int d;
-    int occ_low;
-    int occ_high;
-    int left_prev;
-    int free_bound;
-    int free;
-    int g;
-    bit exact;
+    int d = 0;
+    int occ_low = 0;
+    int occ_high = 0;
+    int left_prev = 0;
+    int free_bound = 0;
+    int free = 0;
+    int g = 0;
+    bit exact = 0;
     logic [39:0] counts;
-    bit present;
-    bit sure;
-    bit bank_sure;
-    longint from;
+    bit present = 0;
+    bit sure = 0;
+    bit bank_sure = 0;
+    longint from = 0;
     from = accept_bank_first[b] - 24;
     if (cycle - from >= HIST) begin
       resv_cur_known[b] = 0;
@@ -684,7 +684,7 @@ module rss_ref
   endfunction
 
   function automatic void check_credit_word(int u, logic [47:0] w);
-    int outstanding;
+    int outstanding = 0;
     if (w[45:43] != 3'(cur_slot))
       fail($sformatf("uplink %0d: link credit word with slot %0d in slot %0d", u, w[45:43], cur_slot));
     if (w[42:4] != '0)
@@ -701,9 +701,9 @@ module rss_ref
 
   function automatic void check_descriptor(int u, logic [47:0] w);
     logic [33:0] value;
-    int d;
-    int st;
-    bit ok;
+    int d = 0;
+    int st = 0;
+    bit ok = 0;
     value = w[33:0];
     d = int'(w[45:40]);
     total_tx_desc++;
@@ -765,7 +765,7 @@ module rss_ref
   function automatic void observe_tx();
     logic [47:0] w;
     logic [47:0] w_q;
-    bit presented_new;
+    bit presented_new = 0;
     for (int u = 0; u < uplinks; u++) begin
       w = up_tx_data[48*u +: 48];
       w_q = tx_data_q[48*u +: 48];
@@ -800,7 +800,7 @@ module rss_ref
   function automatic void observe_dlv();
     logic [33:0] value [2];
     int source [2];
-    int n;
+    int n = 0;
     n = 0;
     for (int l = 0; l < lanes; l++) begin
       if (dlv_valid_q[l] && !dlv_ready_q[l] && !flush_pending && rst_n) begin
@@ -851,12 +851,12 @@ module rss_ref
 
   function automatic void observe_rx();
     logic [47:0] w;
-    int tag;
-    int b;
-    int d;
-    int next_slot;
-    int prev_slot;
-    bit solicited;
+    int tag = 0;
+    int b = 0;
+    int d = 0;
+    int next_slot = 0;
+    int prev_slot = 0;
+    bit solicited = 0;
     logic [33:0] value;
     for (int u = 0; u < uplinks; u++) begin
       if (!(up_rx_valid[u] && up_rx_ready[u])) continue;
@@ -955,7 +955,7 @@ module rss_ref
 
   function automatic void observe_enq();
     logic [33:0] value;
-    int d;
+    int d = 0;
     if (!(enq_valid && enq_ready)) return;
     value = enq_desc;
     d = int'(enq_dest);
@@ -992,8 +992,8 @@ module rss_ref
   endfunction
 
   function automatic void check_enq_full();
-    int a;
-    int b;
+    int a = 0;
+    int b = 0;
     if (in_reset || flush_pending) enq_full_check = 0;
     if (!enq_full_check) begin
       if (cycle >= enq_full_from && !flush_pending) enq_full_check = 1;
@@ -1006,7 +1006,7 @@ module rss_ref
       if (a >= 12 && b >= 12 && !enq_full[d])
         fail($sformatf("enq_full[%0d] low with %0d queued since cycle %0d", d, a, crossed[d]));
       if (enq_full[d] && local_maybe[d] == 0) begin
-        bit below;
+        bit below = 0;
         below = 1;
         for (int t = 1; t <= 7; t++)
           if (local_upper[d][int'((cycle - t) % 8)] >= 12) below = 0;
@@ -1101,7 +1101,7 @@ module rss_ref
 
   // queries from the test sequences
   function automatic int queued();
-    int n;
+    int n = 0;
     n = 0;
     for (int d = 0; d < racks; d++) begin
       n += local_q[d].size() - local_maybe[d];
@@ -1120,7 +1120,7 @@ module rss_ref
   endfunction
 
   function automatic void final_check();
-    int left;
+    int left = 0;
     end_slot();
     active = 0;
     left = 0;
@@ -1136,7 +1136,7 @@ module rss_ref
     end
     for (int u = 0; u < uplinks; u++)
       if (dlv_q[u].size() > 0) begin
-        int real_left;
+        int real_left = 0;
         real_left = 0;
         for (int i = 0; i < dlv_q[u].size(); i++) if (!maybe.exists(dlv_q[u][i])) real_left++;
         if (real_left > 0) fail($sformatf("%0d deliveries from uplink %0d never left", real_left, u));

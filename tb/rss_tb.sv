@@ -120,13 +120,13 @@ module rss_tb;
   logic [7:0] cfg_deadline;
 
   // slot pulses
-  bit pulses_on;
+  bit pulses_on = 0;
   int slot_period = 64;
   int period_spread = 0;
   longint next_pulse = -1;
   int next_slot = 3;
   longint last_pulse = -1;
-  int pulse_count;
+  int pulse_count = 0;
 
   rss_ref ref_model (
     .tick(tick_observe),
@@ -195,7 +195,7 @@ module rss_tb;
   endfunction
 
   task automatic finish();
-    int total;
+    int total = 0;
     total = bench_log::errors;
     $display("checks: %0d exact and %0d bounded grant checks, %0d slots timed, worst exchange latency %0d",
              ref_model.grant_exact_checks, ref_model.grant_bound_checks, ref_model.latency_slots,
@@ -233,7 +233,7 @@ module rss_tb;
   end
 
   task automatic wait_pulses(int n);
-    int target;
+    int target = 0;
     target = pulse_count + n;
     while (pulse_count < target) step(1);
   endtask
@@ -243,7 +243,7 @@ module rss_tb;
   endtask
 
   // AHB master
-  bit ahb_abort;
+  bit ahb_abort = 0;
 
   task automatic ahb_cycle();
     @(posedge hclk);
@@ -252,8 +252,8 @@ module rss_tb;
 
   task automatic ahb_access(input bit write, input logic [11:0] address, input logic [31:0] data,
                             input logic [2:0] size, output logic [31:0] rdata, output bit error);
-    bit first_error;
-    int waited;
+    bit first_error = 0;
+    int waited = 0;
     rdata = '0;
     error = 0;
     hsel = 1;
@@ -293,20 +293,20 @@ module rss_tb;
   endtask
 
   // one process serves every access, so that the sequences stay small
-  bit request;
-  bit request_write;
+  bit request = 0;
+  bit request_write = 0;
   logic [11:0] request_address;
   logic [31:0] request_data;
   logic [2:0] request_size;
-  bit request_retry;
+  bit request_retry = 0;
   logic [31:0] response_data;
-  bit response_error;
+  bit response_error = 0;
   int access_attempts = 60;
   int reset_offsets = 16;
   int cut_offsets = 14;
 
   initial begin
-    bit error;
+    bit error = 0;
     logic [31:0] rdata;
     forever begin
       wait (request);
@@ -338,12 +338,12 @@ module rss_tb;
 
   task automatic reg_write(logic [11:0] address, logic [31:0] data, int size = 2);
     logic [31:0] rdata;
-    bit error;
+    bit error = 0;
     ahb_request(1, address, data, size, 1, rdata, error);
   endtask
 
   task automatic reg_read(logic [11:0] address, output logic [31:0] data, input int size = 2);
-    bit error;
+    bit error = 0;
     ahb_request(0, address, 32'h0, size, 1, data, error);
   endtask
 
@@ -357,10 +357,10 @@ module rss_tb;
   // pipelined transfers, address of one in the data phase of the one before
   task automatic ahb_pipelined(input bit write [$], input logic [11:0] address [$], input logic [31:0] data [$],
                                output logic [31:0] rdata [$], output bit error [$]);
-    int n;
-    int a;
-    int d;
-    int waited;
+    int n = 0;
+    int a = 0;
+    int d = 0;
+    int waited = 0;
     n = write.size();
     a = 0;
     d = 0;
@@ -400,7 +400,7 @@ module rss_tb;
   endtask
 
   // AHB output checks
-  int hreset_low;
+  int hreset_low = 0;
 
   always @(posedge hclk) begin
     #0.5;
@@ -487,7 +487,7 @@ module rss_tb;
   endtask
 
   task automatic drain(int slots);
-    int target;
+    int target = 0;
     target = pulse_count + slots;
     while (ref_model.queued() > 0 && pulse_count < target) step(1);
     if (ref_model.queued() > 0) fail($sformatf("%0d descriptors still queued after %0d slots", ref_model.queued(), slots));
@@ -498,10 +498,10 @@ module rss_tb;
   endtask
 
   // read-clear counters against the model
-  int counted_relay_drop;
-  int counted_dest;
-  int counted_control;
-  int counted_missing;
+  int counted_relay_drop = 0;
+  int counted_dest = 0;
+  int counted_control = 0;
+  int counted_missing = 0;
 
   task automatic clear_counted();
     counted_relay_drop = 0;
@@ -512,7 +512,7 @@ module rss_tb;
 
   task automatic check_counters();
     logic [31:0] value;
-    longint enq_total;
+    longint enq_total = 0;
 
     reg_read(ADDR_CNT_RELAY_DROP, value);
     counted_relay_drop += int'(value);
@@ -582,9 +582,9 @@ module rss_tb;
   // an access right after a core reset: ERROR until the flag is seen, then OKAY and reset values
   task automatic access_after_core_reset(string what);
     logic [31:0] data;
-    bit error;
-    int errors_seen;
-    bit okay;
+    bit error = 0;
+    int errors_seen = 0;
+    bit okay = 0;
     errors_seen = 0;
     okay = 0;
     for (int attempt = 0; attempt < access_attempts && !okay; attempt++) begin
@@ -609,7 +609,7 @@ module rss_tb;
 
   // workload
   task automatic test_workload();
-    longint start_cycle;
+    longint start_cycle = 0;
     longint enq0, relay0, tx0, dlv0;
     real cycles;
     real local_rate, relay_rate, dequeue_rate, delivery_rate;
@@ -647,12 +647,12 @@ module rss_tb;
   endtask
 
   // slot boundary under back-pressure
-  bit stress_on;
+  bit stress_on = 0;
 
   always @(posedge tick_tb) begin
-    longint p;
-    longint rel;
-    int pattern;
+    longint p = 0;
+    longint rel = 0;
+    int pattern = 0;
     if (stress_on) begin
       p = (next_pulse >= 0 && next_pulse - cycle < cycle - last_pulse) ? next_pulse : last_pulse;
       rel = cycle - p;
@@ -687,7 +687,7 @@ module rss_tb;
 
   // grants at the queue limit
   task automatic test_reservation();
-    int most;
+    int most = 0;
     watchdog = 3600;
     power_on();
     configure(RACK_MAIN, 16, 24);
@@ -727,7 +727,7 @@ module rss_tb;
   endtask
 
   // delivery port stopped
-  bit rx_ready_watch;
+  bit rx_ready_watch = 0;
 
   always @(posedge tick_observe) begin
     if (rx_ready_watch && rst_n && up_rx_ready != 8'hFF)
@@ -762,7 +762,7 @@ module rss_tb;
   // core reset
   task automatic phase_sweep(int offset, int length);
     logic [31:0] rdata;
-    bit error;
+    bit error = 0;
     fork
       ahb_request(1, ADDR_DEADLINE, 32'(40 + offset), 2, 0, rdata, error);
       begin
@@ -775,7 +775,7 @@ module rss_tb;
 
   task automatic test_core_reset();
     int lengths [3] = '{1, 4, 1000};
-    int d0;
+    int d0 = 0;
     watchdog = 9000;
     power_on();
     configure(RACK_MAIN, 2, 24);
@@ -828,7 +828,7 @@ module rss_tb;
     logic [31:0] rdata;
     logic [31:0] cap_now;
     logic [31:0] cap_new;
-    bit error;
+    bit error = 0;
     watchdog = 9000;
     power_on();
     ref_model.exact_enable = 0;
@@ -885,16 +885,16 @@ module rss_tb;
   endtask
 
   // enq_full
-  bit enq_ready_watch;
+  bit enq_ready_watch = 0;
 
   always @(posedge tick_observe) begin
     if (enq_ready_watch && !enq_ready) fail("enq_ready fell for a buffer manager that obeys enq_full");
   end
 
   task automatic test_enq_full();
-    int d1;
-    int d2;
-    bit fell;
+    int d1 = 0;
+    int d2 = 0;
+    bit fell = 0;
     watchdog = 5000;
     power_on();
     configure(RACK_MAIN, 2, 24);
@@ -944,8 +944,8 @@ module rss_tb;
 
   // local burst into one bank
   int rx_stall [UPLINKS];
-  int rx_stall_worst;
-  bit rx_stall_watch;
+  int rx_stall_worst = 0;
+  bit rx_stall_watch = 0;
 
   always @(posedge tick_observe) begin
     for (int u = 0; u < uplinks; u++) begin
@@ -956,7 +956,7 @@ module rss_tb;
   end
 
   task automatic test_bank_burst();
-    longint tx0;
+    longint tx0 = 0;
     watchdog = 4000;
     power_on();
     configure(RACK_MAIN, 2, 24);
@@ -990,8 +990,8 @@ module rss_tb;
     logic [31:0] rd [$];
     bit er [$];
     logic [11:0] unmapped [7] = '{12'h008, 12'h0FC, 12'h118, 12'h11C, 12'h138, 12'h200, 12'hFFC};
-    int exact_before;
-    bit error;
+    int exact_before = 0;
+    bit error = 0;
 
     watchdog = 9000;
     power_on();
@@ -1092,8 +1092,8 @@ module rss_tb;
     // slot register in the middle of a slot
     wait_after_pulse(12);
     begin
-      int s;
-      int self_u;
+      int s = 0;
+      int self_u = 0;
       s = ref_model.cur_slot;
       self_u = ref_model.self_uplink;
       reg_read(ADDR_SLOT, data);
@@ -1148,9 +1148,9 @@ module rss_tb;
 
   // error words
   task automatic test_errors();
-    int victim;
-    int sender;
-    int s;
+    int victim = 0;
+    int sender = 0;
+    int s = 0;
     logic [39:0] all;
     watchdog = 5000;
     power_on();
@@ -1181,7 +1181,7 @@ module rss_tb;
     for (int r = 0; r < rows; r++) all[5*r +: 5] = 5'd16;
     while (next_pulse < 0 || next_pulse - cycle < 6) step(1);
     begin
-      longint p;
+      longint p = 0;
       p = next_pulse;
       s = next_slot;
       while (cycle != p + 3) step(1);
@@ -1209,7 +1209,7 @@ module rss_tb;
 
   // random traffic
   task automatic test_random();
-    int rack;
+    int rack = 0;
     watchdog = 4200;
     power_on();
     rack = RACK_OTHER;
@@ -1236,7 +1236,7 @@ module rss_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     void'($value$plusargs("seed=%d", seed));
     begin
-      int prints;
+      int prints = 0;
       if ($value$plusargs("errors=%d", prints)) bench_log::prints = prints;
     end
     random_seed(seed);

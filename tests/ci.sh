@@ -1,0 +1,41 @@
+#!/bin/bash
+# every landing: function checks, the flow through placement, equivalence,
+# early sign-off and the floorplan targets
+set -u
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+passed=0
+failed=0
+
+step() {
+  local name=$1
+  shift
+  echo "== $name"
+  if "$@" > build/ci/$name.log 2>&1; then
+    echo "pass  $name"
+    passed=$((passed + 1))
+  else
+    tail -25 build/ci/$name.log
+    echo "FAIL  $name"
+    failed=$((failed + 1))
+  fi
+}
+
+# sign-off exits 0 on PASS, OPEN (every miss listed as pending) and PARTIAL
+function_checks() {
+  signoff run signoff/rss.toml --only lock,design,bench --out build/ci/function -j 8
+}
+
+early_signoff() {
+  signoff run signoff/rss.toml --early build/rss/dplace.def --out build/ci/early -j 8
+}
+
+step function function_checks
+step flow make dplace
+step flow_checks make flow-checks
+step equivalence make equiv EQUIV_NETLIST=build/rss/dplace_logic.v
+step early early_signoff
+step floorplan make check
+
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
