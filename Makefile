@@ -32,7 +32,7 @@ check-routed: $(BUILD)/final.odb $(BUILD)/final.def flow/check_routed.tcl flow/c
 	  grep -E '^(pass|FAIL|check|clock trunks)' $(BUILD)/logs/check_routed.log; \
 	  python3 flow/clock_layers.py $(BUILD)/final.def $(BUILD)/clock_trunks.txt || status=1; exit $$status
 
-.PHONY: picture-routed ci model signoff floorplan pdn scan place stitch dplace cts route final finish picture check clean FORCE
+.PHONY: eco picture-routed ci model signoff floorplan pdn scan place stitch dplace cts route final finish picture check clean FORCE
 
 # stages
 # Each stage saves a database. Its stamp holds the hash of its inputs, and
@@ -46,7 +46,8 @@ stitch_inputs := $(BUILD)/place.odb flow/scan_stitch.tcl flow/scan_common.tcl
 dplace_inputs := $(BUILD)/stitch.odb flow/detail_place.tcl $(SDC) flow/grade.tcl
 cts_inputs := $(BUILD)/dplace.odb flow/cts.tcl $(SDC) flow/grade.tcl
 route_inputs := $(BUILD)/cts.odb flow/route.tcl $(SDC) flow/grade.tcl
-final_inputs := $(BUILD)/route.odb flow/finish.tcl
+eco_inputs := $(BUILD)/route.odb flow/eco.tcl
+final_inputs := $(BUILD)/eco.odb flow/finish.tcl
 
 define stage
 $(BUILD)/$(1).stamp: $(filter $(BUILD)/%.odb $(NETLIST),$($(1)_inputs)) FORCE
@@ -67,6 +68,7 @@ $(eval $(call stage,stitch,flow/scan_stitch.tcl))
 $(eval $(call stage,dplace,flow/detail_place.tcl))
 $(eval $(call stage,cts,flow/cts.tcl))
 $(eval $(call stage,route,flow/route.tcl))
+$(eval $(call stage,eco,flow/eco.tcl))
 $(eval $(call stage,final,flow/finish.tcl))
 
 $(BUILD)/scan_chains.txt $(BUILD)/dplace.def: $(BUILD)/dplace.odb

@@ -45,6 +45,9 @@ verdict [expr {$slvt_share <= 35.0}] [format "SLVT share %.1f%% of %d instances 
 
 # transitions
 # The grade's limits are in the constraints, 80 ps on data and 50 ps on clock.
+# The case on scan_en is lifted, because the timer skips the slew of a net
+# that case analysis holds, and sign-off does not.
+unset_case_analysis [get_ports scan_en]
 sta::with_output_to_variable slew_report {
   report_check_types -max_slew -violators
 }

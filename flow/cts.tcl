@@ -35,7 +35,11 @@ repair_timing -hold -hold_margin 15
 # among them, because scan_en is a constant in this mode. The fanout bound
 # rebuilds that tree before legalisation.
 set_max_fanout 24 [current_design]
+# The timer skips the slew of a net held by case analysis, and scan_en is
+# one in either mode, so its tree is repaired with the case lifted.
+unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 20 -cap_margin 10
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 check_placement -verbose
 

@@ -1,5 +1,5 @@
 source flow/common.tcl
-read_stage route
+read_stage eco
 set ::clock_tree_built 1
 read_timing
 set_propagated_clock [all_clocks]

@@ -18,7 +18,11 @@ report_worst_slack -min
 set_max_fanout 24 [current_design]
 repair_timing -setup -setup_margin 10 -skip_pin_swap
 repair_timing -hold -hold_margin 15
+# The timer skips the slew of a net held by case analysis, and scan_en is
+# one in either mode, so its tree is repaired with the case lifted.
+unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 25 -cap_margin 10
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental

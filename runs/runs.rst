@@ -61,9 +61,52 @@ cell area after the last stage reached, without fill.
      - 0 by the router
      - 21,970 at placement
 
+   * - rss
+     - final RTL, 121,606 cells
+     - 287.7 x 181.4
+     - GDS, partial sign-off
+     - +8.0
+     - 0
+     - +6.2
+     - 0
+     - 0 by the router
+     - 58.2% utilization routed
+   * - rss2
+     - as rss, outline grown
+     - 292.0 x 185.8
+     - GDS
+     - +5.5
+     - 0
+     - +7.9
+     - 0
+     - 0 by the router
+     - 56.3% utilization routed
+
+   * - rss3
+     - as rss2, scan-enable tree repaired with the case lifted
+     - 292.0 x 185.8
+     - detailed route
+     - +5.2
+     - 0
+     - +6.7
+     - 0
+     - 1 (V5 cut spacing)
+     - 56.7% utilization routed
+   * - rss4
+     - rss3 after the ECO stage
+     - 292.0 x 185.8
+     - GDS
+     - +5.2
+     - 0
+     - +6.7
+     - 0
+     - 0 by the router
+     - 56.7% utilization routed
+
 Records
 -------
 
 - ``p64_placement.rst``: the first placement, port-ready paths.
 - ``r48_grid_cuts.rst``: cut spacing in the power grid under the bank straps.
 - ``r48b_trial_signoff.rst``: the first sign-off of a routed layout.
+- ``rss_final_layout.rst``: the final RTL to GDS, its checks and sign-off.

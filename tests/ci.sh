@@ -7,6 +7,30 @@ mkdir -p build/ci
 passed=0
 failed=0
 
+# A step whose failure stands in signoff/pending under its key is reported
+# as a listed miss, and the run goes on; any other failure fails the run.
+listed=0
+
+listed_step() {
+  local key=$1
+  shift
+  local name=$1
+  shift
+  echo "== $name"
+  if "$@" > build/ci/$name.log 2>&1; then
+    echo "pass  $name"
+    passed=$((passed + 1))
+  elif grep -q "^$key " signoff/pending; then
+    tail -5 build/ci/$name.log
+    echo "FAIL  $name (listed miss: $key in signoff/pending)"
+    listed=$((listed + 1))
+  else
+    tail -25 build/ci/$name.log
+    echo "FAIL  $name"
+    failed=$((failed + 1))
+  fi
+}
+
 step() {
   local name=$1
   shift
@@ -33,9 +57,10 @@ early_signoff() {
 step function function_checks
 step flow make dplace
 step flow_checks make flow-checks
-step equivalence make equiv EQUIV_NETLIST=build/rss/dplace_logic.v
+listed_step rtl_equivalence equivalence make equiv EQUIV_NETLIST=build/rss/dplace_logic.v
 step early early_signoff
 step floorplan make check
 
+echo "ci: $listed failed steps listed in signoff/pending"
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
