@@ -16,7 +16,6 @@ lef_files += sorted(glob.glob(os.path.join(platform, "lef", "asap7sc7p5t_28_*_1x
 lef_files += [os.path.join(platform, "lef", "fakeram7_256x34.lef")]
 options.lefdef_config.lef_files = lef_files
 options.lefdef_config.read_lef_with_def = False
-options.lefdef_config.dbu = 0.001
 
 layout = db.Layout()
 layout.read(def_file, options)

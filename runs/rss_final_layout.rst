@@ -54,6 +54,18 @@ again with the rest held, and ``rss4`` is ``rss3`` after it, with no marker.
      - 1 (``clk`` at its M5 pin)
      - 1 (``clk`` at its M5 pin)
 
+LVS of ``rss`` failed before tracing any net, because the GDS was wrong:
+
+::
+
+  FAIL  lvs          0 of 3 items passed
+        fail gds/wires: 10134828 wires, vias or pins of the database are missing from the GDS
+        fail gds/cells: 805008 cells differ between the GDS and the database
+
+The stream script had set the DEF reader's database unit to the DEF's 1 nm,
+while the kit's cell layouts and the technology use 0.25 nm, so the cells and
+wires landed at the wrong scale. The script now keeps the technology's unit,
+and the ``rss4`` GDS spans the die (0 to 292.032 by 185.760 um).
+
 Not run on ``rss4``: sign-off as a whole, and with it DRC, LVS, the bench on
-the netlists, coverage and mutants. The ``rss`` run's DRC and LVS had not
-finished when this record was written.
+the netlists, coverage and mutants.
