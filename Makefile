@@ -8,6 +8,7 @@ PICTURE ?= runs/rss_placed.png
 
 include tools/tools.mk
 include tools/pnr.mk
+include tools/checks.mk
 
 export RSS_BUILD := $(BUILD)
 export RSS_NETLIST := $(NETLIST)
@@ -21,9 +22,15 @@ model:
 	$(MAKE) -C model
 
 # whole sign-off of the routed level, then the project's own checks of it
-signoff: $(BUILD)/final.gds
-	signoff run signoff/rss.toml --out build/signoff/rss
-	$(MAKE) check-routed
+# Every step runs, and the target fails if any of them failed.
+SIGNOFF_JOBS ?= 6
+signoff: $(BUILD)/final.gds views
+	@status=0; \
+	  signoff run signoff/rss.toml --out build/signoff/rss -j $(SIGNOFF_JOBS) || status=1; \
+	  $(MAKE) check-routed || status=1; \
+	  $(MAKE) scan-shift || status=1; \
+	  $(MAKE) reset-x || status=1; \
+	  exit $$status
 
 .PHONY: check-routed
 check-routed: $(BUILD)/final.odb $(BUILD)/final.def flow/check_routed.tcl flow/clock_layers.py
@@ -32,7 +39,7 @@ check-routed: $(BUILD)/final.odb $(BUILD)/final.def flow/check_routed.tcl flow/c
 	  grep -E '^(pass|FAIL|check|clock trunks)' $(BUILD)/logs/check_routed.log; \
 	  python3 flow/clock_layers.py $(BUILD)/final.def $(BUILD)/clock_trunks.txt || status=1; exit $$status
 
-.PHONY: eco picture-routed ci model signoff floorplan pdn scan place stitch dplace cts route final finish picture check clean FORCE
+.PHONY: eco views picture-routed ci model signoff floorplan pdn scan place stitch dplace cts route final finish picture check clean FORCE
 
 # stages
 # Each stage saves a database. Its stamp holds the hash of its inputs, and
@@ -81,6 +88,21 @@ $(BUILD)/final.gds: $(BUILD)/final.def flow/gds_merge.py
 	$(PYTHON_EXE) flow/gds_merge.py $(BUILD)/final.def $@ > $(BUILD)/logs/gds.log 2>&1 || (tail -20 $(BUILD)/logs/gds.log; exit 1)
 
 finish: $(BUILD)/final.gds
+
+# hand-off views
+# Parasitics, abstract and constraints come from one session, and then each
+# corner's timing view from a session of its own.
+VIEW_CORNERS := slow fast typical
+VIEW_FILES := $(addprefix $(BUILD)/views/rss_,$(addsuffix .lib,$(VIEW_CORNERS)))
+
+$(BUILD)/views/rss.spef $(BUILD)/views/rss.lef $(BUILD)/views/rss.sdc &: $(BUILD)/final.odb flow/views.tcl $(SDC)
+	@mkdir -p $(BUILD)/logs
+	RSS_VIEW=parasitics $(PNR) flow/views.tcl > $(BUILD)/logs/views_parasitics.log 2>&1 || (tail -20 $(BUILD)/logs/views_parasitics.log; exit 1)
+
+$(BUILD)/views/rss_%.lib: $(BUILD)/views/rss.spef
+	RSS_VIEW=$* $(PNR) flow/views.tcl > $(BUILD)/logs/views_$*.log 2>&1 || (tail -20 $(BUILD)/logs/views_$*.log; exit 1)
+
+views: $(VIEW_FILES) $(BUILD)/views/rss.lef $(BUILD)/views/rss.sdc $(BUILD)/final.v $(BUILD)/final.gds
 
 # checks and pictures
 check: $(BUILD)/dplace.odb $(BUILD)/scan_chains.txt

@@ -90,7 +90,8 @@ tapcell -distance 25 -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # pins
-# Pins sit on tracks, on M5 along the long edges and on M4 along the short ones.
+# Signal pins sit on tracks, on M5 along the long edges and on M4 along the
+# short ones.
 proc spread_pins {names edge start end} {
   global die_width die_height
   set count [llength $names]
@@ -138,7 +139,9 @@ for {set uplink 0} {$uplink < 8} {incr uplink} {
 set centre [expr {$die_width / 2.0}]
 spread_pins [ports enq_*] north $margin [expr {$centre - 4.0}]
 spread_pins [ports slot_*] north [expr {$centre - 4.0}] [expr {$centre - 0.5}]
-place_pin -pin_name clk -layer M5 -location [list $centre $die_height] -pin_size {0.024 0.192} -force_to_die_boundary
+# The clock ports sit on the trunk layers, so that no clock wire runs below
+# M6 between a port and its root buffer.
+place_pin -pin_name clk -layer M7 -location [list $centre $die_height] -pin_size {0.032 0.192} -force_to_die_boundary
 spread_pins [list rst_n] north [expr {$centre + 0.5}] [expr {$centre + 2.0}]
 spread_pins [ports dlv_*] north [expr {$centre + 4.0}] [expr {$die_width - $margin}]
 
@@ -156,7 +159,7 @@ foreach name [concat [ports h*] [ports irq]] {
 }
 set west_centre [expr {$die_height / 2.0}]
 spread_pins $fabric_inputs west $margin [expr {$west_centre - 1.0}]
-place_pin -pin_name hclk -layer M4 -location [list 0 $west_centre] -pin_size {0.192 0.024} -force_to_die_boundary
+place_pin -pin_name hclk -layer M6 -location [list 0 $west_centre] -pin_size {0.192 0.032} -force_to_die_boundary
 spread_pins $fabric_outputs west [expr {$west_centre + 1.0}] [expr {$die_height - $margin}]
 
 # Chain c of the core clock runs through the c-th band of core flops from the
