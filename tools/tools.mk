@@ -40,7 +40,7 @@ $(SYNTH_DIR)/ref.v: $(DESIGN_JSON) $(RTL_FILES)
 	  --threads $(TOOL_THREADS) --findings $(SYNTH_DIR)/reports/ref_findings.txt -o $@ $(RTL_FILES)
 
 .PHONY: equiv
-equiv: $(SYNTH_DIR)/ref.v $(EQUIV_NETLIST)
+equiv: $(SYNTH_DIR)/ref.v $(SYNTH_DIR)/synth.v $(EQUIV_NETLIST)
 	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
 	cp $(SYNTH_DIR)/ref.v $(SYNTH_DIR)/ref.v.boxes $(EQUIV_DIR)/in/
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
