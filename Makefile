@@ -39,6 +39,19 @@ check-routed: $(BUILD)/final.odb $(BUILD)/final.def flow/check_routed.tcl flow/c
 	  grep -E '^(pass|FAIL|check|clock trunks)' $(BUILD)/logs/check_routed.log; \
 	  python3 flow/clock_layers.py $(BUILD)/final.def $(BUILD)/clock_trunks.txt || status=1; exit $$status
 
+# Each fault in a copy of the routed database must fail its own item.
+ROUTED_FAULTS := rows:utilization sram_clock:SRAM slvt:SLVT
+.PHONY: check-routed-bad
+check-routed-bad: tests/routed_break.tcl flow/check_routed.tcl
+	@for entry in $(ROUTED_FAULTS); do \
+	  fault=$${entry%%:*}; item=$${entry#*:}; broken=$(BUILD)/broken_$$fault; mkdir -p $$broken; \
+	  RSS_BREAK=$$fault RSS_BROKEN_DIR=$$broken $(PNR) tests/routed_break.tcl > $$broken/break.log 2>&1 || { tail -5 $$broken/break.log; exit 1; }; \
+	  grep '^broken:' $$broken/break.log; \
+	  if RSS_BUILD=$$broken $(PNR) flow/check_routed.tcl > $$broken/check_routed.log 2>&1; then \
+	    echo "FAIL  the check passes with $$fault"; exit 1; fi; \
+	  grep "^FAIL  $$item" $$broken/check_routed.log || { echo "FAIL  $$fault not found by its item"; exit 1; }; \
+	done; echo "check-routed fails on each fault"
+
 .PHONY: eco views picture-routed ci model signoff floorplan pdn scan place stitch dplace cts route final finish picture check clean FORCE
 
 # stages

@@ -63,6 +63,36 @@ foreach clock {clk hclk} {
   report_clock_latency -clock $clock -digits 1
 }
 
+# SRAM clock pins against the register tree
+# Each SRAM's clock must arrive within the span of its clock's register
+# arrivals, so that the banks' paths see no more skew than the registers'.
+set arrivals {}
+foreach pin [all_registers -clock clk -clock_pins -edge_triggered] {
+  lappend arrivals [get_property $pin arrival_max_rise]
+}
+set arrivals [lsort -real $arrivals]
+set earliest [lindex $arrivals 0]
+set latest [lindex $arrivals end]
+set outside {}
+set macro_arrivals {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set arrival [get_property [get_pins "[$inst getName]/clk"] arrival_max_rise]
+  if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+    lappend outside [$inst getName]
+    continue
+  }
+  lappend macro_arrivals $arrival
+  if {$arrival < $earliest || $arrival > $latest} {
+    lappend outside [$inst getName]
+  }
+}
+set macro_arrivals [lsort -real $macro_arrivals]
+verdict [expr {[llength $macro_arrivals] == 8 && [llength $outside] == 0}] [format "SRAM clock arrivals %.1f to %.1f ps in the registers' span of %.1f to %.1f ps (late, rising); outside: %s" \
+  [lindex $macro_arrivals 0] [lindex $macro_arrivals end] $earliest $latest [expr {[llength $outside] ? $outside : "none"}]]
+
 # clock trunk nets
 # A clock net that reaches no register or macro clock pin lies above the leaf
 # level. Their names go to a file that the layer check reads with the DEF.

@@ -55,9 +55,11 @@ early_signoff() {
 }
 
 step function function_checks
+step reset_x make reset-x
+step reset_x_bad make reset-x-bad
 step flow make dplace
 step flow_checks make flow-checks
-listed_step rtl_equivalence equivalence make equiv EQUIV_NETLIST=build/rss/dplace_logic.v
+step equivalence make equiv EQUIV_NETLIST=build/rss/dplace_logic.v
 step early early_signoff
 step floorplan make check
 

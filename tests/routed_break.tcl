@@ -1,0 +1,58 @@
+# Copy of a routed database with one fault that the routed-design check must
+# find: RSS_BREAK=slvt moves every other RVT cell to SLVT, and
+# RSS_BREAK=sram_clock takes the first SRAM's clock pin off its net, and
+# RSS_BREAK=rows removes the upper quarter of the rows, so that the same cells
+# fill a smaller core.
+source flow/common.tcl
+read_stage final
+
+set block [ord::get_db_block]
+set broken_dir $::env(RSS_BROKEN_DIR)
+file mkdir $broken_dir
+
+switch $::env(RSS_BREAK) {
+  slvt {
+    set index 0
+    set moved 0
+    foreach inst [$block getInsts] {
+      set name [[$inst getMaster] getName]
+      if {![string match *_ASAP7_75t_R $name] || [string match TAPCELL* $name]} {
+        continue
+      }
+      incr index
+      if {$index % 2} {
+        continue
+      }
+      set flavour [[ord::get_db] findMaster [string range $name 0 end-1]SL]
+      if {$flavour ne "NULL"} {
+        $inst swapMaster $flavour
+        incr moved
+      }
+    }
+    puts "broken: $moved cells moved to SLVT"
+  }
+  sram_clock {
+    set sram [lindex [lsort [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? [$inst getName] : [continue]}}]] 0]
+    [[$block findInst $sram] findITerm clk] disconnect
+    puts "broken: $sram clock pin left on no net"
+  }
+  rows {
+    set core [$block getCoreArea]
+    set limit [expr {[$core yMin] + 3 * [$core dy] / 4}]
+    set removed 0
+    foreach row [$block getRows] {
+      if {[[$row getBBox] yMin] >= $limit} {
+        odb::dbRow_destroy $row
+        incr removed
+      }
+    }
+    $block setCoreArea [odb::Rect [$core xMin] [$core yMin] [$core xMax] $limit]
+    puts "broken: $removed rows removed"
+  }
+  default {
+    error "unknown fault $::env(RSS_BREAK)"
+  }
+}
+
+write_db $broken_dir/final.odb
+write_def $broken_dir/final.def
