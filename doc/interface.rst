@@ -232,8 +232,10 @@ descriptor for a local queue that holds 16 waits at the head of the buffer. A
 descriptor for ``R`` or for ``RACKS`` or above is dropped and counted in
 ``CNT_DEST``. ``enq_full[d]`` rises at most two cycles after the 12th
 descriptor for ``d`` is admitted, and falls at most four cycles after the
-``up_tx`` acceptance that brings the occupancy below 12. Offers count the same
-occupancy. A buffer manager that sends no descriptor for
+``up_tx`` acceptance that brings the occupancy below 12. Because an acceptance
+can take four cycles to reach the count, a descriptor admitted in that time can
+raise ``enq_full[d]`` for up to four cycles while the occupancy is 11. Offers
+count the same occupancy. A buffer manager that sends no descriptor for
 ``d`` from the cycle in which it sees ``enq_full[d]`` high never sees
 ``enq_ready`` fall for a full queue.
 

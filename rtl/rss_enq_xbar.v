@@ -163,19 +163,22 @@ module rss_enq_xbar #(
 
   // local wait per bank
   // relay sources that all aim at one bank keep it busy for a whole burst, so
-  // a local write that has waited three cycles takes the next open write; the
-  // relay sources still get three writes in four
+  // a local write that has waited through three relay writes takes the next
+  // open write, and the relay sources still get three writes in four. The wait
+  // counts open writes rather than cycles, because a bank under reads takes a
+  // write only every second or third cycle.
   localparam [1:0] LOCAL_TURN = 2'd3;
 
   reg  [15:0] local_age;
   wire [7:0]  local_restart = ~local_valid | local_pop;
+  wire [7:0]  bank_open = ~wr_valid | wr_ready;
 
   generate
     for (b = 0; b < 8; b = b + 1) begin : local_wait
       always @(posedge clk) begin
         if (core_reset | local_restart[b]) begin
           local_age[2*b +: 2] <= 2'd0;
-        end else if (local_age[2*b +: 2] != LOCAL_TURN) begin
+        end else if (bank_open[b] & (local_age[2*b +: 2] != LOCAL_TURN)) begin
           local_age[2*b +: 2] <= local_age[2*b +: 2] + 2'd1;
         end
       end
@@ -183,7 +186,6 @@ module rss_enq_xbar #(
   endgenerate
 
   // arbitration per bank
-  wire [7:0] bank_open = ~wr_valid | wr_ready;
   wire [7:0] local_pick;
   wire [63:0] relay_pick;
 

@@ -38,6 +38,11 @@ module rss_bm
     ready_low_cycles = 0;
   end
 
+  // a bad destination has no flag, and reading one past the vector gives an unknown bit
+  function automatic bit flagged(int d);
+    return d < racks && enq_full[d] === 1'b1;
+  endfunction
+
   function automatic int pick();
     int choices [$];
     int d = 0;
@@ -57,7 +62,7 @@ module rss_bm
     if (!holding && mode != 0 && chance(percent)) begin
       d = -1;
       if (mode == 2) begin
-        if (dest_q.size() > 0 && !(obey && enq_full[dest_q[0]])) d = dest_q.pop_front();
+        if (dest_q.size() > 0 && !(obey && flagged(dest_q[0]))) d = dest_q.pop_front();
       end
       else if (chance(bad_percent)) d = int'(cfg_rack);
       else d = pick();

@@ -81,6 +81,7 @@ module rss_fabric
       session_slot[u] = -1;
       late_start[u] = -1;
     end
+    clear_words();
     for (int d = 0; d < racks; d++) offer_table[d] = 0;
     up_rx_valid = '0;
     up_rx_data = '0;
@@ -91,6 +92,14 @@ module rss_fabric
     in_reset = 0;
     clear_racks();
   end
+
+  function automatic void clear_words();
+    for (int u = 0; u < uplinks; u++)
+      for (int t = 0; t < banks; t++) begin
+        dut_credit[u][t] = 0;
+        for (int b = 0; b < banks; b++) dut_offer_seen[u][b][t] = 0;
+      end
+  endfunction
 
   function automatic void clear_racks();
     for (int n = 0; n < racks; n++)
@@ -267,6 +276,7 @@ module rss_fabric
         session_slot[u] = -1;
         inject_q[u] = {};
       end
+      clear_words();
       clear_racks();
     end
     if (rst_n && in_reset) begin

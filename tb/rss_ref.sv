@@ -163,9 +163,11 @@ module rss_ref
 
   int local_after [RACKS][4];
   int local_upper [RACKS][8];
-  // acceptances of each local queue by cycle; the block counts them up to
-  // four cycles late
+  // acceptances of each local queue by cycle
   int local_pops [RACKS][HIST];
+  // An acceptance may reach the local count up to four cycles late, so the
+  // flag can still count it while a new admission is already counted.
+  localparam int ACCEPT_LAG = 4;
   // the two newest enqueued destinations, which may still wait in the input
   // buffer and are then not yet counted by the block (-1: none or dropped)
   int recent_dest [2] = '{-1, -1};
@@ -175,6 +177,12 @@ module rss_ref
   int trace = -1;
   bit trace_control = 0;
   bit started = 0;
+
+  // The enqueue port drops descriptors for the rack in force, which a CTRL
+  // write changes only at the next slot start.
+  int port_rack = 0;
+  int port_rack_next = 0;
+  longint port_rack_at = -1;
   int trace_dest = -1;
 
   initial begin
@@ -182,6 +190,18 @@ module rss_ref
     void'($value$plusargs("trace_dest=%d", trace_dest));
     trace_control = $test$plusargs("trace_control");
     worst_latency = 0;
+    for (int d = 0; d < racks; d++) begin
+      last_enq[d] = -1;
+      crossed[d] = -1;
+      for (int t = 0; t < HIST; t++) begin
+        local_hist[d][t] = 0;
+        local_low_hist[d][t] = 0;
+        relay_hist[d][t] = 0;
+        local_pops[d][t] = 0;
+      end
+      for (int t = 0; t < 8; t++) local_upper[d][t] = 0;
+      for (int t = 0; t < 4; t++) local_after[d][t] = 0;
+    end
     clear_all();
   end
 
@@ -303,6 +323,8 @@ module rss_ref
     clear_all();
     enq_full_check = 0;
     enq_full_from = cycle + 6;
+    port_rack = 0;
+    port_rack_at = -1;
   endfunction
 
   function automatic void recount();
@@ -900,7 +922,11 @@ module rss_ref
           end
           origin[value] = u;
           if (flush_pending) maybe[value] = 1;
-          if (d == cur_rack) begin
+          if (d >= RACKS) begin
+            status[value] = S_DROPPED;
+            expect_dest++;
+          end
+          else if (d == cur_rack) begin
             status[value] = S_DLV;
             dlv_q[u].push_back(value);
             total_dlv_rx++;
@@ -966,7 +992,7 @@ module rss_ref
     total_enq++;
     origin[value] = -1;
     if (flush_pending) maybe[value] = 1;
-    if (d == int'(cfg_rack) || d >= RACKS) begin
+    if (d == port_rack || d >= RACKS) begin
       recent_dest[1] = recent_dest[0];
       recent_dest[0] = -1;
       status[value] = S_DROPPED;
@@ -1006,12 +1032,12 @@ module rss_ref
       if (a >= 12 && b >= 12 && !enq_full[d])
         fail($sformatf("enq_full[%0d] low with %0d queued since cycle %0d", d, a, crossed[d]));
       if (enq_full[d] && local_maybe[d] == 0) begin
-        bit below = 0;
-        below = 1;
-        for (int t = 1; t <= 7; t++)
-          if (local_upper[d][int'((cycle - t) % 8)] >= 12) below = 0;
-        if (below)
-          fail($sformatf("enq_full[%0d] high with %0d queued for seven cycles", d, local_upper[d][int'((cycle - 1) % 8)]));
+        int recent = 0;
+        recent = 0;
+        for (longint t = cycle - ACCEPT_LAG + 1; t < cycle; t++) recent += local_pops[d][int'(t % HIST)];
+        if (local_upper[d][int'((cycle - 1) % 8)] + recent < 12)
+          fail($sformatf("enq_full[%0d] high with %0d queued and %0d accepted in the last %0d cycles",
+                         d, local_upper[d][int'((cycle - 1) % 8)], recent, ACCEPT_LAG - 1));
       end
     end
   endfunction
@@ -1053,6 +1079,11 @@ module rss_ref
     check_reset_window();
 
     // slot boundaries
+    if (slot_pulse && rst_n && !flush_pending && (cfg_enable || active)) begin
+      port_rack_next = int'(cfg_rack);
+      port_rack_at = cycle + 1;
+    end
+    if (cycle == port_rack_at) port_rack = port_rack_next;
     if (slot_pulse && rst_n && !flush_pending) begin
       if (cfg_enable) begin
         pending = 1;

@@ -293,7 +293,11 @@ module rss_tb;
   endtask
 
   // one process serves every access, so that the sequences stay small
-  bit request = 0;
+  // Each side waits on a count that only the other side writes. A single flag
+  // that both sides write lost its wake-up in the simulator when the next
+  // request came in the time step of the last response.
+  int requests = 0;
+  int responses = 0;
   bit request_write = 0;
   logic [11:0] request_address;
   logic [31:0] request_data;
@@ -309,7 +313,7 @@ module rss_tb;
     bit error = 0;
     logic [31:0] rdata;
     forever begin
-      wait (request);
+      wait (requests != responses);
       for (int attempt = 0; attempt < access_attempts; attempt++) begin
         ahb_cycle();
         ahb_access(request_write, request_address, request_data, request_size, rdata, error);
@@ -319,7 +323,7 @@ module rss_tb;
         fail($sformatf("access to %h never completes without ERROR", request_address));
       response_data = rdata;
       response_error = error;
-      request = 0;
+      responses++;
     end
   end
 
@@ -330,8 +334,8 @@ module rss_tb;
     request_data = data;
     request_size = 3'(size);
     request_retry = retry;
-    request = 1;
-    wait (!request);
+    requests++;
+    wait (responses == requests);
     rdata = response_data;
     error = response_error;
   endtask
@@ -899,7 +903,7 @@ module rss_tb;
     power_on();
     configure(RACK_MAIN, 2, 24);
     d1 = 20;
-    d2 = 50;
+    d2 = 42;
     bm.mode = 2;
     bm.obey = 1;
     fabric.offer_mode = 1;
@@ -943,7 +947,7 @@ module rss_tb;
   endtask
 
   // local burst into one bank
-  int rx_stall [UPLINKS];
+  int rx_stall [UPLINKS] = '{default: 0};
   int rx_stall_worst = 0;
   bit rx_stall_watch = 0;
 
@@ -1174,6 +1178,10 @@ module rss_tb;
     for (int i = 0; i < 3; i++) fabric.inject_q[sender].push_back(desc_word(victim, s, fresh_desc()));
     fabric.inject_q[sender].push_back(desc_word(victim + 1, s, fresh_desc()));
     fabric.inject_q[sender].push_back(desc_word(victim + 1, s, fresh_desc()));
+
+    // destinations past the last rack
+    fabric.inject_q[sender].push_back(desc_word(RACKS, s, fresh_desc()));
+    fabric.inject_q[sender].push_back(desc_word(63, s, fresh_desc()));
     step(20);
 
     // control words for other slots, at the start of a slot and in its middle
@@ -1198,6 +1206,7 @@ module rss_tb;
       fabric.inject_q[u].push_back(count_word(WORD_ACCEPT, s - 1, 6, all));
       fabric.inject_q[u].push_back(count_word(WORD_OFFER, s - 1, 2, all));
       fabric.inject_q[u].push_back(credit_word(s + 6, 7));
+      fabric.inject_q[u].push_back(credit_word(modulo(s + 1, D), 1));
     end
     wait_pulses(3);
     bm.bad_percent = 0;

@@ -128,7 +128,7 @@ package rss_tb_pkg;
   endfunction
 
   // unique, scrambled descriptor values, so an entry ORed into an old word reads back as an unknown value
-  int unsigned serial;
+  int unsigned serial = 0;
 
   function automatic logic [33:0] fresh_desc();
     logic [33:0] value;
