@@ -23,7 +23,7 @@ model:
 
 # whole sign-off of the routed level, then the project's own checks of it
 # Every step runs, and the target fails if any of them failed.
-SIGNOFF_JOBS ?= 6
+SIGNOFF_JOBS ?= 4
 signoff: $(BUILD)/final.gds views
 	@status=0; \
 	  signoff run signoff/rss.toml --out build/signoff/rss -j $(SIGNOFF_JOBS) || status=1; \
