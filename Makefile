@@ -24,9 +24,10 @@ model:
 # whole sign-off of the routed level, then the project's own checks of it
 # Every step runs, and the target fails if any of them failed.
 SIGNOFF_JOBS ?= 4
+SIGNOFF_FLAGS ?=
 signoff: $(BUILD)/final.gds views
 	@status=0; \
-	  signoff run signoff/rss.toml --out build/signoff/rss -j $(SIGNOFF_JOBS) || status=1; \
+	  signoff run signoff/rss.toml --out build/signoff/rss -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	  $(MAKE) check-routed || status=1; \
 	  $(MAKE) scan-shift || status=1; \
 	  $(MAKE) reset-x || status=1; \

@@ -7,30 +7,6 @@ mkdir -p build/ci
 passed=0
 failed=0
 
-# A step whose failure stands in signoff/pending under its key is reported
-# as a listed miss, and the run goes on; any other failure fails the run.
-listed=0
-
-listed_step() {
-  local key=$1
-  shift
-  local name=$1
-  shift
-  echo "== $name"
-  if "$@" > build/ci/$name.log 2>&1; then
-    echo "pass  $name"
-    passed=$((passed + 1))
-  elif grep -q "^$key " signoff/pending; then
-    tail -5 build/ci/$name.log
-    echo "FAIL  $name (listed miss: $key in signoff/pending)"
-    listed=$((listed + 1))
-  else
-    tail -25 build/ci/$name.log
-    echo "FAIL  $name"
-    failed=$((failed + 1))
-  fi
-}
-
 step() {
   local name=$1
   shift
@@ -45,16 +21,19 @@ step() {
   fi
 }
 
-# sign-off exits 0 on PASS, OPEN (every miss listed as pending) and PARTIAL
+# Sign-off exits 0 on PASS, OPEN (every miss listed as pending) and PARTIAL.
+# The function checks need only the sources, so they run beside the flow.
 function_checks() {
-  signoff run signoff/rss.toml --only lock,design,bench --out build/ci/function -j 8
+  signoff run signoff/rss.toml --only lock,design,bench,coverage,mutants --out build/ci/function -j 6
 }
 
 early_signoff() {
   signoff run signoff/rss.toml --early build/rss/dplace.def --out build/ci/early -j 8
 }
 
-step function function_checks
+function_checks > build/ci/function.log 2>&1 &
+function_job=$!
+
 step reset_x make reset-x
 step reset_x_bad make reset-x-bad
 step flow make dplace
@@ -63,6 +42,16 @@ step equivalence make equiv EQUIV_NETLIST=build/rss/dplace_logic.v
 step early early_signoff
 step floorplan make check
 
-echo "ci: $listed failed steps listed in signoff/pending"
+echo "== function"
+if wait $function_job; then
+  echo "pass  function"
+  passed=$((passed + 1))
+else
+  tail -25 build/ci/function.log
+  echo "FAIL  function"
+  failed=$((failed + 1))
+fi
+grep -E '^(PASS|FAIL|OPEN|ERROR|SIGNOFF)' build/ci/function.log
+
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
