@@ -32,6 +32,7 @@ module rss_fabric
   real deliver_rate = 1.0 / 7.0;
   int idle_percent = 0;
   bit silent [UPLINKS];
+  int offer_banks [UPLINKS];
   int skew [UPLINKS];
   int skew_random = 0;
   int ready_mode [UPLINKS];
@@ -74,6 +75,7 @@ module rss_fabric
   initial begin
     for (int u = 0; u < uplinks; u++) begin
       silent[u] = 0;
+      offer_banks[u] = 8;
       skew[u] = 0;
       ready_mode[u] = 0;
       presented[u] = 0;
@@ -180,7 +182,7 @@ module rss_fabric
       w = inject_q[u].pop_front();
       return 1;
     end
-    if (offers_sent[u] < 8) begin
+    if (offers_sent[u] < offer_banks[u]) begin
       counts = '0;
       for (int r = 0; r < rows; r++) counts[5*r +: 5] = 5'(offer_count(u, D * offers_sent[u] + r));
       w = count_word(WORD_OFFER, s, offers_sent[u], counts);

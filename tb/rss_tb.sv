@@ -487,6 +487,7 @@ module rss_tb;
     for (int u = 0; u < uplinks; u++) begin
       fabric.ready_mode[u] = 0;
       fabric.silent[u] = 0;
+      fabric.offer_banks[u] = 8;
     end
   endtask
 
@@ -721,12 +722,14 @@ module rss_tb;
     fabric.relay_gap = 1;
     ref_model.latency_with_missing = 1;
     fabric.silent[2] = 1;
+    fabric.offer_banks[5] = 6;
     fabric.skew[3] = -2;
     fabric.skew[4] = 4;
     fabric.skew[6] = -6;
     start_slots(64);
     wait_pulses(12);
     fabric.silent[2] = 0;
+    fabric.offer_banks[5] = 8;
     if (ref_model.expect_missing_min < 8) fail("no missing offer words were provoked");
   endtask
 
@@ -899,11 +902,11 @@ module rss_tb;
     int d1 = 0;
     int d2 = 0;
     bit fell = 0;
-    watchdog = 5000;
+    watchdog = 7000;
     power_on();
     configure(RACK_MAIN, 2, 24);
     d1 = 20;
-    d2 = 42;
+    d2 = 40;
     bm.mode = 2;
     bm.obey = 1;
     fabric.offer_mode = 1;
@@ -921,8 +924,9 @@ module rss_tb;
 
     // ignoring the flag
     bm.obey = 0;
+    repeat (4) bm.dest_q.push_back(d2);
     repeat (6) bm.dest_q.push_back(d1);
-    repeat (16) bm.dest_q.push_back(d2);
+    repeat (12) bm.dest_q.push_back(d2);
     fell = 0;
     repeat (60) begin
       step(1);
@@ -944,6 +948,26 @@ module rss_tb;
     bm.obey = 0;
     repeat (20) bm.dest_q.push_back(d2);
     wait_pulses(4);
+
+    // every queue at 16 while only direct traffic leaves, so that each full
+    // queue sees the acceptances of the others
+    begin
+      int target = 0;
+      int left = 0;
+      target = pulse_count + D + 1;
+      left = 1;
+      while (left > 0 && pulse_count < target) begin
+        step(1);
+        left = 0;
+        for (int d = 0; d < racks; d++) left += ref_model.local_queued(d);
+      end
+    end
+    fabric.grant_mode = 1;
+    for (int d = 0; d < racks; d++)
+      if (d != RACK_MAIN) repeat (16) bm.dest_q.push_back(d);
+    while (bm.dest_q.size() > 0 || bm.holding) step(1);
+    wait_pulses(D + 1);
+    fabric.grant_mode = 0;
   endtask
 
   // local burst into one bank
@@ -1151,8 +1175,18 @@ module rss_tb;
   endtask
 
   // error words
+  // relay queues of four banks, filled on grants, then sent to without a grant
+  int victims [4] = '{40, 2, 14, 26};
+
+  function automatic bit victims_ready();
+    for (int i = 0; i < 4; i++)
+      if (ref_model.relay_queued(victims[i]) < 16 || meets(RACK_MAIN, victims[i], ref_model.cur_slot)) return 0;
+    return cycle > last_pulse + 12 && next_pulse - cycle > 30;
+  endfunction
+
   task automatic test_errors();
     int victim = 0;
+    int exact_before = 0;
     int sender = 0;
     int s = 0;
     logic [39:0] all;
@@ -1162,20 +1196,22 @@ module rss_tb;
     full_traffic();
     bm.percent = 30;
     bm.bad_percent = 10;
-    victim = 40;
+    victim = victims[0];
     fabric.offer_mode = 3;
-    for (int d = 0; d < racks; d++) fabric.offer_table[d] = (d == victim) ? 16 : 0;
+    for (int d = 0; d < racks; d++) fabric.offer_table[d] = 0;
+    foreach (victims[i]) fabric.offer_table[victims[i]] = 16;
     fabric.neighbor_cap = 16;
     start_slots(64);
 
-    // fill the relay queue of the victim, then send without a grant
-    while (!(ref_model.relay_queued(victim) == 16 && !meets(RACK_MAIN, victim, ref_model.cur_slot)
-             && cycle > last_pulse + 12 && next_pulse - cycle > 30) && pulse_count < 10) step(1);
-    if (ref_model.relay_queued(victim) < 16) fail("the victim's relay queue never filled");
+    // fill the relay queues, then send without a grant
+    while (!victims_ready() && pulse_count < 12) step(1);
+    foreach (victims[i])
+      if (ref_model.relay_queued(victims[i]) < 16) fail($sformatf("the relay queue of %0d never filled", victims[i]));
     s = ref_model.cur_slot;
     sender = 0;
     while (!fabric.session_on[sender]) sender++;
     for (int i = 0; i < 3; i++) fabric.inject_q[sender].push_back(desc_word(victim, s, fresh_desc()));
+    for (int i = 1; i < 4; i++) fabric.inject_q[sender].push_back(desc_word(victims[i], s, fresh_desc()));
     fabric.inject_q[sender].push_back(desc_word(victim + 1, s, fresh_desc()));
     fabric.inject_q[sender].push_back(desc_word(victim + 1, s, fresh_desc()));
 
@@ -1210,10 +1246,31 @@ module rss_tb;
     end
     wait_pulses(3);
     bm.bad_percent = 0;
-    if (ref_model.expect_relay_drop < 3) fail("no relay descriptor was dropped");
+    if (ref_model.expect_relay_drop < 6) fail("too few relay descriptors were dropped");
     if (ref_model.expect_dest == 0) fail("no destination drop was provoked");
     if (ref_model.expect_control_min < 16) fail("too few control words were dropped");
     reg_expect(ADDR_IRQ_STATUS, 32'h7, 32'h7, "IRQ_STATUS after error words");
+
+    // Without relay traffic every grant follows the rule exactly, which shows a
+    // relay occupancy that a dropped descriptor left behind.
+    fabric.relay_on = 0;
+    fabric.offer_mode = 1;
+    bm.mode = 0;
+    begin
+      int target = 0;
+      int left = 0;
+      target = pulse_count + D + 1;
+      left = 1;
+      while (left > 0 && pulse_count < target) begin
+        step(1);
+        left = 0;
+        foreach (victims[i]) left += ref_model.relay_queued(victims[i]);
+      end
+      exact_before = ref_model.grant_exact_checks;
+      wait_pulses(3);
+      if (ref_model.grant_exact_checks - exact_before < 64)
+        fail($sformatf("only %0d exact grant checks after the drops", ref_model.grant_exact_checks - exact_before));
+    end
   endtask
 
   // random traffic
