@@ -172,8 +172,10 @@ so a local write that waits for one bank holds up no other, and ``loc_ready``
 falls while any of these queues is full. Per bank a write goes to the local
 queue unless a relay source has waited two cycles, then to the relay source
 that has waited longest, ties in uplink order. A local write that has waited
-three cycles takes the next open write before any relay source, which leaves
-relay sources at least three writes in four.
+through three open writes of its bank takes the next one before any relay
+source, which leaves relay sources at least three writes in four. The wait
+counts the bank's open writes and not cycles, because a bank under reads
+takes a write only every second or third cycle.
 
 Queue bank ``rss_bank`` (instance ``b``)
 ----------------------------------------
