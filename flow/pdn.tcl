@@ -25,10 +25,12 @@ add_pdn_connect -grid core -layers {M2 M9} -max_columns 2 -cut_pitch 0.114
 # bank macros
 # M8 straps across each SRAM take its M4 supply stripes by stacks and meet
 # the core's M9 straps above. A closer cut pitch breaks the spacing of V6
-# and V8.
+# and V8. The stripes and straps run side by side, so a stack without a
+# column limit spans the whole SRAM and its M7 pads break the layer's 640 nm
+# bound across its direction.
 define_pdn_grid -name bank -macro -cells fakeram7_256x34 -voltage_domains CORE -halo 0.27
 add_pdn_stripe -grid bank -layer M8 -width $strap_width -pitch 5.4 -offset 1.0
-add_pdn_connect -grid bank -layers {M4 M8} -cut_pitch 0.114
+add_pdn_connect -grid bank -layers {M4 M8} -max_columns 4 -cut_pitch 0.114
 add_pdn_connect -grid bank -layers {M8 M9} -cut_pitch 0.114
 
 pdngen
