@@ -56,8 +56,9 @@ Size
 ----
 
 ``RACKS`` was set from the first full syntheses of the RTL, at the SS corner
-with the registers kept for sign-off. The figures below come from those runs,
-before the last changes to the crossbar and the uplink slice. The requirement's 50,000
+with the registers kept for sign-off. The first three rows come from those
+runs, before the last changes to the crossbar and the uplink slice, and the
+last from the frozen RTL. The requirement's 50,000
 cells is an estimate, and the planned size in the specification's limits is
 100,000 cells.
 
@@ -84,6 +85,11 @@ cells is an estimate, and the planned size in the specification's limits is
      - 112,419
      - 26,464
      - 19,139
+   * - 48, frozen RTL
+     - inferred for 16 bits or more
+     - 121,893
+     - 28,943
+     - 20,454
 
 48 racks come nearest the estimate. About a quarter of the cells are the
 inverters behind the kit's flops, which have only an inverted output, and the

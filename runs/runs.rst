@@ -103,6 +103,27 @@ cell area after the last stage reached, without fill.
      - 0 by the router
      - 56.7% utilization routed
 
+   * - rss5
+     - rss4's netlist, clock ports on M7 and M6
+     - 292.0 x 185.8
+     - GDS, sign-off electrical and slack
+     - +11.4
+     - 0
+     - -4.1 at global route, met at sign-off
+     - 0
+     - 0 by the router
+     - 56.5% utilization routed
+   * - rss6
+     - frozen RTL, 121,893 cells, from a clean checkout
+     - 292.0 x 185.8
+     - GDS, whole sign-off
+     - +14.4
+     - 0
+     - +2.0
+     - 0
+     - 56 by sign-off in 114 of 570 windows (51 M7.W.2, 5 V0.M1.AUX.3)
+     - 56.5% utilization routed
+
 Records
 -------
 
@@ -110,3 +131,5 @@ Records
 - ``r48_grid_cuts.rst``: cut spacing in the power grid under the bank straps.
 - ``r48b_trial_signoff.rst``: the first sign-off of a routed layout.
 - ``rss_final_layout.rst``: the final RTL to GDS, its checks and sign-off.
+- ``rss5_clock_ports.rst``: the clock ports on the trunk layers.
+- ``rss6_signoff.rst``: the whole sign-off of the frozen RTL.
