@@ -80,3 +80,44 @@ because no ``runs/signoff.csv`` existed yet. The next whole run writes it.
 
 The bench of this checkout lacks the mutant-driven checks that were added
 after it, so bench, coverage and gatesim passed on the earlier bench.
+
+Layout rss7
+-----------
+
+``rss7`` is ``rss6`` with the bank grid's M4 to M8 stacks four cuts wide. Its
+sign-off with ``--only`` the layout and timing checks and ``--record`` passed
+size, placement, grid, LVS, macros, electrical, parasitics, slack, corners,
+power, IR and routing, and left DRC open on the five V0 markers alone:
+
+::
+
+  PASS  slack        36 of 36 items passed
+  OPEN  drc          3 of 4 items passed
+        fail rule/V0.M1.AUX.3: 5 of 'V0 must exactly be the same width as M1 ...'
+  figures: cell_area_um2=26327 power_mw=62.479 setup_slack_ns=0.038652 hold_slack_ns=0.014694
+
+``goals`` failed in that run only because the bench was not in it. A second
+run of lock, design, bench, coverage and goals on the same checkout passed all
+five, with the bench that holds the mutant-driven checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``rss6``
+     - ``rss7``
+   * - DRC markers judged (sampled windows)
+     - 56
+     - 5
+   * - setup slack, SS aged
+     - +39.4 ps
+     - +38.7 ps
+   * - hold slack
+     - +14.8 ps
+     - +14.7 ps
+   * - IR drop
+     - 0.91%
+     - 1.13%
+   * - cell area
+     - 26,319 um2
+     - 26,328 um2

@@ -123,6 +123,16 @@ cell area after the last stage reached, without fill.
      - 0
      - 56 by sign-off in 114 of 570 windows (51 M7.W.2, 5 V0.M1.AUX.3)
      - 56.5% utilization routed
+   * - rss7
+     - as rss6, SRAM supply stacks four cuts wide
+     - 292.0 x 185.8
+     - GDS, sign-off of the layout and timing checks
+     - +15.4
+     - 0
+     - +1.3
+     - 0
+     - 5 by sign-off in 114 of 570 windows (V0.M1.AUX.3)
+     - 56.6% utilization routed
 
 Records
 -------
@@ -132,4 +142,8 @@ Records
 - ``r48b_trial_signoff.rst``: the first sign-off of a routed layout.
 - ``rss_final_layout.rst``: the final RTL to GDS, its checks and sign-off.
 - ``rss5_clock_ports.rst``: the clock ports on the trunk layers.
-- ``rss6_signoff.rst``: the whole sign-off of the frozen RTL.
+- ``rss6_signoff.rst``: the whole sign-off of the frozen RTL, and ``rss7``.
+
+``signoff.csv`` is written by sign-off (``signoff run signoff/rss.toml
+--only ... --record``, run ``rss7``) and holds the figures that later runs are
+held to within 2%.
