@@ -40,7 +40,7 @@ module rss_grant #(
   integer d;
   reg [2:0] b;
 
-  function [4:0] count_bits16;
+  function automatic [4:0] count_bits16;
     input [15:0] bits;
     integer i;
     begin
@@ -51,7 +51,7 @@ module rss_grant #(
     end
   endfunction
 
-  function [3:0] count_bits8;
+  function automatic [3:0] count_bits8;
     input [7:0] bits;
     integer i;
     begin
@@ -62,7 +62,7 @@ module rss_grant #(
     end
   endfunction
 
-  function [2:0] bank_of;
+  function automatic [2:0] bank_of;
     input integer dest;
     integer k;
     begin
@@ -76,7 +76,7 @@ module rss_grant #(
   endfunction
 
   // free space left after a take, never below zero
-  function [4:0] remaining;
+  function automatic [4:0] remaining;
     input [4:0] free;
     input [5:0] taken;
     begin
@@ -88,7 +88,7 @@ module rss_grant #(
     end
   endfunction
 
-  function [4:0] smaller;
+  function automatic [4:0] smaller;
     input [4:0] x;
     input [4:0] y;
     begin
