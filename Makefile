@@ -104,19 +104,56 @@ $(BUILD)/final.gds: $(BUILD)/final.def flow/gds_merge.py
 finish: $(BUILD)/final.gds
 
 # hand-off views
-# Parasitics, abstract and constraints come from one session, and then each
-# corner's timing view from a session of its own.
+# Parasitics and abstract come from one session, the constraints of each mode
+# and each corner's timing view from sessions of their own. GDS and netlist
+# are linked in, so that the folder stands alone.
 VIEW_CORNERS := slow fast typical
-VIEW_FILES := $(addprefix $(BUILD)/views/rss_,$(addsuffix .lib,$(VIEW_CORNERS)))
+VIEW_MODES := func shift
+VIEW_DIR := $(BUILD)/views
+VIEW_FILES := $(addprefix $(VIEW_DIR)/rss_,$(addsuffix .lib,$(VIEW_CORNERS)) $(addsuffix .sdc,$(VIEW_MODES))) \
+  $(addprefix $(VIEW_DIR)/,rss.spef rss.lef grade.tcl rss.gds rss.v)
 
-$(BUILD)/views/rss.spef $(BUILD)/views/rss.lef $(BUILD)/views/rss.sdc &: $(BUILD)/final.odb flow/views.tcl $(SDC)
+$(VIEW_DIR)/rss.spef $(VIEW_DIR)/rss.lef &: $(BUILD)/final.odb flow/views.tcl
 	@mkdir -p $(BUILD)/logs
 	RSS_VIEW=parasitics $(PNR) flow/views.tcl > $(BUILD)/logs/views_parasitics.log 2>&1 || (tail -20 $(BUILD)/logs/views_parasitics.log; exit 1)
 
-$(BUILD)/views/rss_%.lib: $(BUILD)/views/rss.spef
+$(VIEW_DIR)/rss_%.sdc: $(VIEW_DIR)/rss.spef flow/grade.tcl constraints/rss_%.sdc
 	RSS_VIEW=$* $(PNR) flow/views.tcl > $(BUILD)/logs/views_$*.log 2>&1 || (tail -20 $(BUILD)/logs/views_$*.log; exit 1)
 
-views: $(VIEW_FILES) $(BUILD)/views/rss.lef $(BUILD)/views/rss.sdc $(BUILD)/final.v $(BUILD)/final.gds
+$(VIEW_DIR)/rss_%.lib: $(VIEW_DIR)/rss_func.sdc $(VIEW_DIR)/grade.tcl
+	RSS_VIEW=$* $(PNR) flow/views.tcl > $(BUILD)/logs/views_$*.log 2>&1 || (tail -20 $(BUILD)/logs/views_$*.log; exit 1)
+
+$(VIEW_DIR)/grade.tcl: flow/grade.tcl
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+$(VIEW_DIR)/rss.gds: $(BUILD)/final.gds
+	@mkdir -p $(dir $@)
+	ln -f $< $@ 2>/dev/null || cp $< $@
+
+$(VIEW_DIR)/rss.v: $(BUILD)/final.v
+	@mkdir -p $(dir $@)
+	ln -f $< $@ 2>/dev/null || cp $< $@
+
+# abstract check
+# Every layer that the block uses must be blocked, and both supplies must
+# have pins on M9, where the chip's straps land.
+ABSTRACT ?= $(VIEW_DIR)/rss.lef
+define check_abstract
+status=0; test -f $(1) || { echo "FAIL  no abstract $(1)"; exit 1; }; \
+  for layer in M1 M2 M3 M4 M5 M6 M7 M8 M9; do \
+    awk '/^  OBS/,/^  END/' $(1) | grep -q "LAYER $$layer ;" || { echo "FAIL  abstract leaves $$layer open"; status=1; }; done; \
+  for net in VDD VSS; do \
+    awk "/^  PIN $$net\$$/,/^  END $$net\$$/" $(1) | grep -q "LAYER M9 ;" || { echo "FAIL  abstract has no $$net pin on M9"; status=1; }; done; \
+  test $$status = 0 && echo "pass  abstract blocks M1 to M9, VDD and VSS pins on M9"; exit $$status
+endef
+
+.PHONY: check-abstract
+check-abstract:
+	@$(call check_abstract,$(ABSTRACT))
+
+views: $(VIEW_FILES)
+	@$(call check_abstract,$(VIEW_DIR)/rss.lef)
 
 # checks and pictures
 check: $(BUILD)/dplace.odb $(BUILD)/scan_chains.txt
