@@ -155,6 +155,14 @@ check-abstract:
 views: $(VIEW_FILES)
 	@$(call check_abstract,$(VIEW_DIR)/rss.lef)
 
+# slow model against the routed block at three ports
+.PHONY: views-check
+views-check: $(VIEW_DIR)/rss_slow.lib $(VIEW_DIR)/rss.spef flow/views_compare.tcl
+	@mkdir -p $(BUILD)/logs
+	@RSS_COMPARE=block $(PNR) flow/views_compare.tcl > $(BUILD)/logs/views_check_block.log 2>&1 || (tail -20 $(BUILD)/logs/views_check_block.log; exit 1)
+	@RSS_COMPARE=model $(PNR) flow/views_compare.tcl > $(BUILD)/logs/views_check_model.log 2>&1 || (tail -20 $(BUILD)/logs/views_check_model.log; exit 1)
+	@sed -n '/^port /,$$p' $(BUILD)/logs/views_check_model.log | grep -v '^wrote '
+
 # checks and pictures
 check: $(BUILD)/dplace.odb $(BUILD)/scan_chains.txt
 	@mkdir -p $(BUILD)/logs
