@@ -1,29 +1,138 @@
 Integration notes
 =================
 
-The chip instantiates ``rss`` twice, once for each fabric plane. Each copy is
-a hardened block with its own core clock input, its own AHB slave and its
-own slot pulse, and the two copies share nothing inside the block.
+The chip carries two instances of ``rss``, one for each fabric plane. Each
+instance is a hardened block of 292.032 x 185.760 um with its own core clock,
+fabric clock, resets, AHB slave, slot pulse and scan chains, and the two
+share nothing inside the block. Figures that change with a new layout are
+collected in `Figures`_ with the run that made them, and the text refers to
+them by name.
 
-Clocks and resets
------------------
+Placement
+---------
 
-``clk`` is the core clock at 850 MHz and ``hclk`` the fabric clock at
-300 MHz. The two are asynchronous and the block crosses between them
-itself. Both resets are synchronous and active low. The chip must hold each
-reset for at least four cycles of its own clock, and may release the two in
-any order. The block must see ``slot_pulse`` on ``clk`` from the chip's slot
-timer, one cycle wide, with ``slot_id`` valid in the same cycle.
+The views describe the block in orientation R0, and both instances should be
+placed R0. A mirrored copy (MX) keeps the supply columns and the pin order of
+the north and south edges but swaps the two edges, and its pins must still
+fall on the chip's routing tracks. Rotations are not allowed, because the
+supply straps and the pins follow the kit's preferred directions.
 
-The core clock enters at the centre of the north edge. The block's own clock
-tree starts at that pin, so the chip's tree needs to balance only to it.
+The block's rows, rails and cells end 2.16 um inside its edge, and the signal
+pins lie on the edge itself, 192 nm deep. A placement halo of 2.16 um on each
+side keeps the chip's cells as far from the pins as the block keeps its own,
+and leaves the router room to reach the 800 pins of the south edge.
 
-Port timing
------------
+Every layer the block uses is blocked over the whole die in the abstract
+(``rss.lef``):
 
-Every port is registered in the block. The budgets below count from the mean
-clock arrival at the block's registers, so they hold wherever the chip's
-tree ends, as long as the chip balances to the clock pin.
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Use inside the block
+     - Blocked for the chip
+   * - M1, M2
+     - cell pins, row rails
+     - whole die
+   * - M3 to M7
+     - signals and clock trunks (M6, M7)
+     - whole die
+   * - M8
+     - straps over the SRAM banks
+     - whole die
+   * - M9
+     - supply straps
+     - whole die except the supply columns
+
+Pins
+----
+
+Signal pins sit on three layers along the four edges, as placed in layout
+``rss7``. Positions run from west
+to east on the north and south edges and from south to north on the west and
+east edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins in order
+   * - south
+     - M5
+     - uplinks 0 to 7 from 2.4 to 289.7 um, 36 um apart, each as
+       ``up_rx_data``, ``up_rx_ready``, ``up_rx_valid``, ``up_tx_data``,
+       ``up_tx_ready``, ``up_tx_valid``
+   * - north
+     - M5 (``clk`` on M7)
+     - ``enq_desc``, ``enq_dest``, ``enq_full``, ``enq_ready``,
+       ``enq_valid``, ``slot_id``, ``slot_pulse``, ``clk`` at 146.0 um,
+       ``rst_n``, ``dlv_desc``, ``dlv_ready``, ``dlv_uplink``, ``dlv_valid``
+   * - west
+     - M4 (``hclk`` on M6)
+     - ``haddr``, ``hready``, ``hresetn``, ``hsel``, ``hsize``, ``htrans``,
+       ``hwdata``, ``hwrite``, ``hclk`` at 92.88 um, ``hrdata``,
+       ``hreadyout``, ``hresp``, ``irq``
+   * - east
+     - M4
+     - ``scan_in[n]`` and ``scan_out[n]`` in pairs for n from 0 to 7, with
+       ``scan_en`` at 92.89 um between chains 3 and 4, then ``scan_in[8]``
+       and ``scan_out[8]``
+
+Buses run from bit 0 upward in the direction of the edge.
+
+Supply
+------
+
+The block's grid ends in vertical M9 straps, 1.6 um wide, that serve as its
+supply pins. The chip's M9 straps over the block must land exactly on these
+columns, which keep their pitch across the whole die, or reach them from the
+Pad layer through V9. Positions are from the block's lower left corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Straps
+     - Left edges (um)
+     - Extent in y (um)
+   * - ``VDD``
+     - 44
+     - 6.22 + 6.48 k, k = 0 to 43
+     - 2.151 to 183.609
+   * - ``VSS``
+     - 45
+     - 2.98 + 6.48 k, k = 0 to 44
+     - 2.120 to 183.640
+
+The straps stop 2.1 um inside the north and south edges. The abstract leaves
+M9 open along each column over the full height of the die, so the chip's
+straps can run onto the pins across the edge. Between the columns M9 stays
+blocked, and no signal wire of the chip fits there in any case.
+
+The block's static drop is counted with ideal supplies at its M9 pins. Of the
+3% limit on each rail, the rest (``ir_left``) is what the chip's grid and
+bumps may drop down to those pins. The drop and the power both rest on the
+SRAM's typical-only view, so they are estimates.
+
+Clocks
+------
+
+``clk`` is the core clock at 850 MHz (1.176 ns) and ``hclk`` the fabric clock
+at 300 MHz (3.333 ns). They are asynchronous, and the block crosses between
+them itself through two-flop synchronisers. Each clock has its own tree in
+the block, starting at its pin. The Liberty models carry the trees as clock
+tree paths (``clk_tree_*``, ``hclk_tree_*``), so a chip clock tree that reads
+the models can be balanced to the block's registers rather than to its pins.
+
+Every port budget in ``rss_func.sdc`` counts from the mean clock arrival at
+the block's registers, not from the clock pin. The SDC names the register
+nearest that mean (``uplink[2].slice.hold_word[9]`` for ``clk`` and
+``slave.hrdata[30]`` for ``hclk`` in layout ``rss7``) as the reference pin
+of each input and output delay. Seen from the pin, a budget is therefore
+shifted by the mean arrival (``clk_arrival``, ``hclk_arrival``). The chip
+meets the budgets when its own registers on these paths are clocked at the
+block's mean arrival, which is what balancing to the clock tree paths gives.
 
 .. list-table::
    :header-rows: 1
@@ -44,54 +153,189 @@ tree ends, as long as the chip balances to the clock pin.
      - clk
      - 530 ps
      -
-   * - AHB (``h*``), ``irq``
+   * - ``h*`` inputs, ``hrdata``, ``hreadyout``, ``hresp``, ``irq``
      - hclk
      - 1.5 ns
      - 1.5 ns
-   * - ``scan_*`` in scan shift
+   * - ``scan_in[0]`` to ``[7]``, ``scan_out[0]`` to ``[7]``
      - clk
-     - 4 ns
-     - 4 ns
+     - 588 ps
+     - 588 ps
+   * - ``scan_in[8]``, ``scan_out[8]``
+     - hclk
+     - 588 ps
+     - 588 ps
+   * - ``scan_en``
+     - clk and hclk
+     - 588 ps
+     -
 
-Minimum delays are 0. Inputs are driven by a ``BUFx4_ASAP7_75t_L`` and
-outputs see 10 fF.
+Minimum delays are 0 for every port. Outputs are timed with 10 fF. The views'
+constraints carry no driving cell, and the chip's own drivers set the input
+slews. In the shift mode every budget above is 4 ns.
 
-Pins
-----
+Resets
+------
 
-.. list-table::
-   :header-rows: 1
+Both resets are synchronous and active low, ``rst_n`` on ``clk`` and
+``hresetn`` on ``hclk``. The chip must hold each reset for at least four
+cycles of its own clock, and may assert and release the two in any order.
 
-   * - Edge
-     - Pins
-   * - south
-     - uplinks 0 to 7 from west to east, each uplink's receive and transmit
-       pins together
-   * - north
-     - enqueue, delivery, slot, ``rst_n``, and ``clk`` at the centre
-   * - west
-     - AHB, ``hclk``, ``hresetn``, ``irq``
-   * - east
-     - ``scan_en``, ``scan_in``, ``scan_out``
-
-Signals use M1 to M7. The block's power grid has straps on M8 (horizontal)
-and M9 (vertical), which the chip's grid reaches from above.
+A core reset alone empties every queue, clears credits, reservations and
+counters, and returns the configuration to its reset values. No uplink or
+enqueue transfer is accepted during it. An AHB access to a core register
+that is pending or starts while the core's reset flag is up ends with an
+ERROR response. A fabric reset alone leaves the core running on its own
+configuration, with ``hreadyout`` high and ``irq`` low. The AHB slave takes
+a transfer in the first cycle after ``hresetn`` rises. The behaviour is
+defined in :doc:`specification`, section Clocks, resets and modes.
 
 Scan
 ----
 
-The block has eight scan chains on ``clk`` and one on ``hclk``. Chain ``n``
-runs from ``scan_in[n]`` to ``scan_out[n]``. The chains invert, because the
-kit's scan flop has only an inverted output, so the test pattern generator
-must take the chain order and polarity from the chain file that the flow
-writes. ``scan_en`` must be 0 in functional operation.
+Full scan uses nine chains. Each chain runs from ``scan_in[n]`` to
+``scan_out[n]``, and every chain inverts, because the kit's scan flop has only
+an inverted output. The order of the flops is in ``scan_chains.txt`` beside
+the final layout.
 
-Hand-off views
---------------
+.. list-table::
+   :header-rows: 1
 
-``make views`` writes the GDS, LEF, Liberty at the slow, typical and fast
-corners, the netlist, SPEF and SDC of the block under ``build/rss/views/``.
-Each Liberty view is written in a session with only its own corner loaded
-and from constraints without the driving cells. SRAM timing rests on the
-kit's typical-only macro view, with the grade's derates on top, so figures
-that depend on it are estimates.
+   * - Chains
+     - Clock
+     - Flops per chain
+   * - 0, 1, 2, 4, 5, 6
+     - clk
+     - 3,605
+   * - 3, 7
+     - clk
+     - 3,606
+   * - 8
+     - hclk
+     - 101
+
+The tester shifts at 100 MHz (10 ns on both clocks, ``rss_shift.sdc``), with
+the two clocks run apart, because no chain crosses between them.
+``scan_en`` is held at 1 in the shift mode, where every scan flop takes its
+scan input and every clock gate is open, and at 0 in the functional mode.
+It reaches registers and clock gates on both clocks.
+
+Timing at the chip
+------------------
+
+The chip team times the block either from its Liberty models or flat, from
+``rss.v`` and ``rss.spef`` with ``rss_func.sdc`` and ``rss_shift.sdc``. The
+models are written one corner a session at SS, 0.63 V, 100 C aged, at FF
+fresh and at TT. In both cases the grade script ``grade.tcl`` from the views
+folder sets the derates, transition limits and the SRAM margin of the
+project's grade:
+
+- ``grade_corner`` is set to ``slow``, ``fast`` or ``typical`` before the
+  script is sourced, because it otherwise takes the corner from the kit's
+  library names and the block's models name none.
+- The script is sourced after the clocks are created and the libraries read,
+  since it sets limits on every clock and derates on the SRAM's library cell.
+- The block's models are derated like any other cell. The models' output
+  arcs hold no derate and their check arcs hold it already, and so derated
+  the slow model was within ``model_error`` of the routed block
+  (``runs/views_check.rst``).
+
+The models leave out the bound on the clock crossings, which lie inside the
+block and are signed there.
+
+Views
+-----
+
+``make views`` writes one folder (``build/rss/views/``) from the final
+database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``rss.gds``, ``rss.v``
+     - layout and netlist of the final layout
+   * - ``rss.lef``
+     - abstract, every used layer blocked, supply pins on M9
+   * - ``rss.spef``
+     - parasitics of the final layout
+   * - ``rss_slow.lib``, ``rss_fast.lib``, ``rss_typical.lib``
+     - timing models at SS aged, FF fresh and TT
+   * - ``rss_func.sdc``, ``rss_shift.sdc``
+     - constraints of both modes, reading only ``grade.tcl`` beside them
+   * - ``grade.tcl``
+     - the grade's derates and limits
+
+``make views-check`` compares the slow model with the routed block.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Quantity
+     - Value
+     - Run
+   * - ``setup_slack``
+     - setup slack at SS aged, functional and shift modes
+     - +38.7 ps, +164.5 ps
+     - sign-off, ``rss7``
+   * - ``hold_slack``
+     - hold slack, worst corner (FF)
+     - +14.7 ps
+     - sign-off, ``rss7``
+   * - ``clk_arrival``
+     - mean ``clk`` arrival at the registers, SS, TT, FF
+     - 333, 239, 191 ps
+     - sign-off, ``rss6``
+   * - ``clk_arrival``
+     - the same at SS, views session
+     - 318.8 ps
+     - views, ``rss7``
+   * - ``hclk_arrival``
+     - mean ``hclk`` arrival at the registers, SS, TT, FF
+     - 110, 77, 61 ps
+     - sign-off, ``rss6``
+   * - ``hclk_arrival``
+     - the same at SS, views session
+     - 100.7 ps
+     - views, ``rss7``
+   * - ``clk_tree_*``
+     - ``clk`` clock tree path in the models, min to max, SS, TT, FF
+     - 280.5 to 332.5, 209.1 to 248.3, 166.7 to 200.9 ps
+     - views, ``rss7``
+   * - ``hclk_tree_*``
+     - ``hclk`` clock tree path in the models, min to max, SS, TT, FF
+     - 91.5 to 104.2, 66.9 to 74.8, 52.9 to 60.1 ps
+     - views, ``rss7``
+   * - ``clock_skew``
+     - skew between registers, ports' registers from the mean
+     - 37 ps, 21 ps
+     - sign-off, ``rss6``
+   * - ``model_error``
+     - slow model less routed block, worst of three ports
+     - 4.1 ps pessimistic (``dlv_desc[41]`` setup)
+     - views check, ``rss7``
+   * - ``power``
+     - power on the workload at TT, of which SRAMs (estimate)
+     - 62.48 mW, 35.70 mW
+     - sign-off, ``rss7``
+   * - ``leakage``
+     - leakage at TT
+     - 1.09 mW
+     - sign-off, ``rss7``
+   * - ``ir_block``
+     - static drop in the block, VDD and VSS (estimate)
+     - 1.134% (7.94 mV) on VSS, 1.125% (7.87 mV) on VDD
+     - sign-off, ``rss7``
+   * - ``ir_left``
+     - rest of the 3% limit for the chip's grid (estimate)
+     - 1.87% (13.1 mV)
+     - from ``ir_block``, ``rss7``
+   * - scan chains
+     - flops on each chain
+     - as in `Scan`_
+     - ``scan_chains.txt``, ``rss7``
