@@ -33,7 +33,7 @@ if {[llength $marked]} {
     }
   }
   global_route -end_incremental
-  detailed_route -output_drc $report_dir/eco_drc.rpt -bottom_routing_layer M1 -top_routing_layer M7 \
+  detailed_route -output_drc $report_dir/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
     -droute_end_iter 64 -verbose 1
 }
 

@@ -28,7 +28,9 @@ global_route -start_incremental
 global_route -end_incremental
 
 # detailed route
-detailed_route -output_drc $report_dir/route_drc.rpt -bottom_routing_layer M1 -top_routing_layer M7 \
+# M1 is left to the cells. A router wire on an M1 pin widens the pin at its
+# V0, which the deck does not allow (V0.M1.AUX.3).
+detailed_route -output_drc $report_dir/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
   -droute_end_iter 64 -verbose 1
 
 write_stage route
