@@ -9,6 +9,7 @@ PHYSICAL = re.compile(r"^\s*(FILLER|DECAP|TAPCELL)\w*\s+\S+\s*\(\s*\)\s*;\s*$")
 HEADER = re.compile(r"^chain (\d+) (clk|hclk) scan_in\[(\d+)\] scan_out\[(\d+)\] (\d+)$")
 FLOP = re.compile(r"^(\d+) (\d+) (\S+)$")
 INSTANCE = re.compile(r"^\s*(SDF\w+)\s+\\?(\S+)\s+\(")
+GATE = re.compile(r"^\s*ICG\w*\s+(\\\S+ |\S+)\s*\(")
 
 
 def fail(message):
@@ -60,6 +61,7 @@ def main():
 
     # logic copy of the netlist, without fill, decap and tap cells
     scan_flops = set()
+    gates = []
     scan_width = None
     dropped = 0
     with open(netlist) as source, open(out_dir / "netlist.v", "w") as copy:
@@ -70,6 +72,9 @@ def main():
             instance = INSTANCE.match(line)
             if instance:
                 scan_flops.add(instance.group(2))
+            gate = GATE.match(line)
+            if gate:
+                gates.append(gate.group(1))
             port = re.match(r"^\s*input\s+\[(\d+):0\]\s+scan_in\s*;", line)
             if port:
                 scan_width = int(port.group(1)) + 1
@@ -95,8 +100,11 @@ def main():
         f"localparam int CHAINS = {count};\n"
         f"localparam int CHAIN_LENGTH [CHAINS] = '{{{lengths}}};\n"
         f"localparam bit CHAIN_ON_HCLK [CHAINS] = '{{{clocks}}};\n"
+        f"localparam int GATES = {len(gates)};\n"
     )
-    print(f"scan bench: {count} chains, {len(listed)} flops, {dropped} fill, decap and tap cells left out")
+    (out_dir / "scan_gates.svh").write_text("".join(f"force dut.{gate}.ENA = 1'b0;\n" for gate in gates))
+    print(f"scan bench: {count} chains, {len(listed)} flops, {len(gates)} clock gates, "
+          f"{dropped} fill, decap and tap cells left out")
 
 
 if __name__ == "__main__":

@@ -78,6 +78,19 @@ module reset_x_tb;
     .scan_out    (scan_out)
   );
 
+  // reset pipes start asserted
+  // The pipes hold x until their first edges, and in those edges the RTL takes
+  // the else branch of if (reset), which can write a known value into a
+  // register that has lost its reset where the gates would keep x. Preset to
+  // 1, they give every register its reset from the first edge on.
+  initial begin
+    force dut.core_reset_pipe.pipe = '1;
+    force dut.fabric_reset_pipe.pipe = '1;
+    #(CLK_PERIOD / 4);
+    release dut.core_reset_pipe.pipe;
+    release dut.fabric_reset_pipe.pipe;
+  end
+
   // unknown counts per output
   typedef enum int {
     UP_RX_READY, UP_TX_VALID, ENQ_READY, ENQ_FULL, DLV_VALID,

@@ -64,6 +64,14 @@ module scan_shift_tb;
     .scan_out    (scan_out)
   );
 
+  // every clock gate closed but for its test enable
+  // The functional enables follow the shifted data, and a high or unknown one
+  // clocks the flops behind a gate whose SE has lost scan_en, so they are
+  // forced low on every gate of the netlist.
+  initial begin
+    `include "scan_gates.svh"
+  end
+
   // stimulus and capture
   // Every chain is sampled and driven on the falling edge of its own clock,
   // so a bit driven at shift k reaches scan_out at shift k + length.
@@ -124,7 +132,7 @@ module scan_shift_tb;
                length, invert ? "inverted" : "true", unknown, pass ? "pass" : "FAIL");
     end
 
-    if (failures == 0) $display("SCAN SHIFT PASS: %0d chains", CHAINS);
+    if (failures == 0) $display("SCAN SHIFT PASS: %0d chains, %0d clock gates on their test enable", CHAINS, GATES);
     else $error("SCAN SHIFT FAIL: %0d of %0d chains", failures, CHAINS);
     $finish;
   end
