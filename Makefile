@@ -41,7 +41,7 @@ check-routed: $(BUILD)/final.odb $(BUILD)/final.def flow/check_routed.tcl flow/c
 	  python3 flow/clock_layers.py $(BUILD)/final.def $(BUILD)/clock_trunks.txt || status=1; exit $$status
 
 # Each fault in a copy of the routed database must fail its own item.
-ROUTED_FAULTS := rows:utilization sram_clock:SRAM slvt:SLVT
+ROUTED_FAULTS := rows:utilization sram_clock:SRAM slvt:SLVT clock_skew:clock
 .PHONY: check-routed-bad
 check-routed-bad: tests/routed_break.tcl flow/check_routed.tcl
 	@for entry in $(ROUTED_FAULTS); do \

@@ -3,7 +3,7 @@ read_stage final
 set ::clock_tree_built 1
 read_timing
 set_propagated_clock [all_clocks]
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
 
 set block [ord::get_db_block]
 set failed 0
@@ -58,10 +58,32 @@ if {$slew_misses} {
 }
 
 # skew and insertion delay
+# The timer's skew report holds the difference of the early and late derates,
+# so the tree's own skew is taken from the register arrivals with the derates
+# lifted, and the derates are set again afterwards.
 foreach clock {clk hclk} {
   report_clock_skew -clock $clock -digits 1
   report_clock_latency -clock $clock -digits 1
 }
+set tree_skew_limit 60.0
+foreach scale {late early} {
+  set_timing_derate -$scale -cell_delay 1.0
+  set_timing_derate -$scale -net_delay 1.0
+}
+foreach clock {clk hclk} {
+  set tree_arrivals {}
+  foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
+    lappend tree_arrivals [get_property $pin arrival_max_rise]
+  }
+  set tree_arrivals [lsort -real $tree_arrivals]
+  set tree_first [lindex $tree_arrivals 0]
+  set tree_last [lindex $tree_arrivals end]
+  set tree_skew [expr {$tree_last - $tree_first}]
+  verdict [expr {[llength $tree_arrivals] > 0 && $tree_skew <= $tree_skew_limit}] \
+    [format "clock %s skew %.1f ps at %d registers, insertion %.1f to %.1f ps, no derates (at most %.0f ps)" \
+    $clock $tree_skew [llength $tree_arrivals] $tree_first $tree_last $tree_skew_limit]
+}
+source flow/grade.tcl
 
 # SRAM clock pins against the register tree
 # Each SRAM's clock must arrive within the span of its clock's register

@@ -2,7 +2,8 @@
 # find: RSS_BREAK=slvt moves every other RVT cell to SLVT, and
 # RSS_BREAK=sram_clock takes the first SRAM's clock pin off its net, and
 # RSS_BREAK=rows removes the upper quarter of the rows, so that the same cells
-# fill a smaller core.
+# fill a smaller core, and RSS_BREAK=clock_skew puts a delay cell in place of
+# one leaf buffer of the core clock tree.
 source flow/common.tcl
 read_stage final
 
@@ -48,6 +49,28 @@ switch $::env(RSS_BREAK) {
     }
     $block setCoreArea [odb::Rect [$core xMin] [$core yMin] [$core xMax] $limit]
     puts "broken: $removed rows removed"
+  }
+  clock_skew {
+    set delay_cell [[ord::get_db] findMaster HB4xp67_ASAP7_75t_L]
+    set leaf ""
+    foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
+      if {![string match clkbuf_* [$inst getName]]} {
+        continue
+      }
+      set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+      set registers 0
+      foreach sink [[$output getNet] getITerms] {
+        if {[[[$sink getInst] getMaster] isSequential]} {
+          incr registers
+        }
+      }
+      if {$registers > 4} {
+        set leaf [$inst getName]
+        break
+      }
+    }
+    [$block findInst $leaf] swapMaster $delay_cell
+    puts "broken: clock leaf buffer $leaf made a [$delay_cell getName]"
   }
   default {
     error "unknown fault $::env(RSS_BREAK)"
