@@ -38,14 +38,12 @@ collect() {
 
 # Sign-off exits 0 on PASS, OPEN (every miss listed as pending) and PARTIAL.
 # The function checks need only the sources, so they run beside the flow.
-# Sign-off's own mutant draw does not build (signoff/pending), and the draw
-# without the grant unit stands in for it.
 function_checks() {
   signoff run signoff/rss.toml --only lock,design,bench,coverage --out build/ci/function -j 4
 }
 
 mutant_checks() {
-  signoff run signoff/rss_mutants.toml --only mutants --out build/ci/mutants -j 6
+  signoff run signoff/rss.toml --only mutants --out build/ci/mutants -j 6
 }
 
 early_signoff() {
