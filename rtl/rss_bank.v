@@ -439,4 +439,34 @@ module rss_bank #(
     plan_last_credit <= plan_last_credit_next;
   end
 
+`ifndef SYNTHESIS
+  // index assertions
+  // The equivalence proof takes the reads past the ends of tail, count,
+  // pointer, queue_single and readable as don't-cares, which holds only while
+  // these stay in range. They are armed by the first edge in core reset.
+  reg index_armed = 1'b0;
+  longint index_writes = 0;
+  longint index_cycles = 0;
+
+  always @(posedge clk) begin
+    if (core_reset === 1'b1) begin
+      index_armed <= 1'b1;
+    end
+
+    if (index_armed && buffer_valid && !read_start) begin
+      index_writes <= index_writes + 1;
+      assert (write_index < QUEUES)
+        else $error("bank %0d: write index %0d past %0d at the SRAM port", BANK, write_index, QUEUES - 1);
+    end
+
+    if (index_armed && !core_reset) begin
+      index_cycles <= index_cycles + 1;
+      assert (neighbor_row < D)
+        else $error("bank %0d: neighbor row %0d past %0d", BANK, neighbor_row, D - 1);
+    end
+  end
+
+  final $display("index checks: %m: %0d writes, %0d cycles", index_writes, index_cycles);
+`endif
+
 endmodule

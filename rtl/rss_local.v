@@ -407,4 +407,26 @@ module rss_local #(
 
   assign gate_enable = core_reset || slot_start || admit || pend_any || tacc_any || (local_tacc != 8'd0);
 
+`ifndef SYNTHESIS
+  // index assertion
+  // The equivalence proof takes a queue count past RACKS as a don't-care,
+  // which holds only while head_go never depends on one.
+  reg index_armed = 1'b0;
+  longint index_heads = 0;
+
+  always @(posedge clk) begin
+    if (core_reset === 1'b1) begin
+      index_armed <= 1'b1;
+    end
+
+    if (index_armed && head_valid && !head_bad) begin
+      index_heads <= index_heads + 1;
+      assert (head_dest < RACKS)
+        else $error("head destination %0d past %0d", head_dest, RACKS - 1);
+    end
+  end
+
+  final $display("index checks: %m: %0d heads", index_heads);
+`endif
+
 endmodule
