@@ -4,7 +4,8 @@ Design review
 The plan of the block was reviewed against the requirements before design
 work, in three passes that each looked for one kind of failure: ordinary
 operation, limits and mode changes, and the budgets. A second review of the
-plan added six cases (R2-1 to R2-6). Each finding below was worked as a
+plan added six cases (R2-1 to R2-6), and the review of the routed design
+and its checks before the final sign-off added five (R3-1 to R3-5). Each finding below was worked as a
 concrete case, and the plan was fixed as shown. Bench runs are named by their
 ``+test=`` argument (see ``tests/README.rst``), and model checks by their
 file in ``model/``.
@@ -158,3 +159,50 @@ register, port and SRAM read budgets.
      - Reads are never refused. Banks that need a write ask the dequeue
        network to leave them out, which bounds the wait of writes.
      - ``bank_burst``
+   * - R3-1
+     - Sign-off's deck finds V0.M1.AUX.3 at five cell pins of layouts
+       ``rss6`` and ``rss7``: detailed routing, allowed on M1, joined two V1
+       vias by an M1 jog across a pin's V0, so the M1 there was no longer
+       the V0's width.
+     - serious
+     - Detailed routing and the ECO route start at M2, as global routing
+       does, and M1 is left to the cells.
+     - sign-off ``drc`` on ``rss8``; no M1 wire on any signal net of the
+       whole database (sign-off's ``wire_length_M1_um``)
+   * - R3-2
+     - Sign-off's mutated netlist of the grant unit does not build, so the
+       requirement's named risk has no judged mutant. The unit's functions
+       were static and shared by five always blocks, which gave their
+       arguments several drivers and a constant on the left of an assign.
+     - serious
+     - The functions are automatic. Synthesis writes the same netlist, and
+       the equivalence tool proves the old unit equal to the new one.
+     - sign-off ``mutants`` over every unit, the grant unit's eight mutants
+       included
+   * - R3-3
+     - The scan shift check passes with a clock gate's test enable tied low
+       wherever the gate's functional enable is high in shift, and the
+       four-state reset check passes with the reset of ``hresp`` removed.
+     - minor
+     - The scan testbench forces every clock gate's functional enable low,
+       and the reset testbench presets both reset pipes to asserted.
+     - ``make scan-shift-bad``, ``make reset-x-bad``
+   * - R3-4
+     - The equivalence proof takes six out-of-range reads at the SRAM pins
+       as don't-cares, and nothing shows that they never happen.
+     - serious
+     - Assertions in ``rss_bank`` and ``rss_local``, left out of synthesis,
+       fail the run if any of those reads goes out of range where it reaches
+       an SRAM pin. None fires in the twelve runs.
+     - sign-off ``bench``; ``tests/index_break.py``
+   * - R3-5
+     - The routed-design check reports 117 ps of core clock skew and 179 to
+       296 ps of insertion, against a 60 ps tree target. It read no wire
+       delay, and its skew held the early and late derates. With the wires
+       the core registers lie 35 ps apart, and the tree is within its
+       target.
+     - serious
+     - The check times with the extracted wires and judges each tree's skew
+       without derates against 60 ps.
+     - ``make check-routed`` and ``make check-routed-bad`` (fault
+       ``clock_skew``)
