@@ -32,6 +32,9 @@ module rss_fabric
   real deliver_rate = 1.0 / 7.0;
   int idle_percent = 0;
   bit silent [UPLINKS];
+  // grants by slot tag, uplink and destination, where the test chooses them
+  bit grant_pairs_on = 0;
+  bit grant_pair [8][UPLINKS][RACKS];
   int offer_banks [UPLINKS];
   int skew [UPLINKS];
   int skew_random = 0;
@@ -84,6 +87,7 @@ module rss_fabric
       late_start[u] = -1;
     end
     clear_words();
+    for (int t = 0; t < 8; t++) clear_pairs(t);
     for (int d = 0; d < racks; d++) offer_table[d] = 0;
     up_rx_valid = '0;
     up_rx_data = '0;
@@ -101,6 +105,11 @@ module rss_fabric
         dut_credit[u][t] = 0;
         for (int b = 0; b < banks; b++) dut_offer_seen[u][b][t] = 0;
       end
+  endfunction
+
+  function automatic void clear_pairs(int s);
+    for (int u = 0; u < uplinks; u++)
+      for (int d = 0; d < racks; d++) grant_pair[s][u][d] = 0;
   endfunction
 
   function automatic void clear_racks();
@@ -164,6 +173,7 @@ module rss_fabric
       o = field(counts, r);
       f = (grant_mode == 2) ? 16 : 16 - held[rack][d];
       if (grant_mode == 1 || d == rack) f = 0;
+      if (grant_pairs_on && !grant_pair[session_slot[u]][u][d]) f = 0;
       if (o > f) o = f;
       if (o > neighbor_cap) o = neighbor_cap;
       if (o < 0) o = 0;

@@ -150,6 +150,28 @@ module rss_ref
   int missing_this_slot = 0;
   int grant_bound_checks = 0;
 
+  // In a quiet slot every credit held for a local queue with a backlog is
+  // used, because the dequeue network chooses a shift with indirect work
+  // whenever no relay or direct work is waiting.
+  bit credit_use_check = 0;
+  int credit_given [UPLINKS][RACKS];
+  int backlog_start [RACKS];
+  bit credit_use_seen [UPLINKS][RACKS];
+  int credit_use_pairs = 0;
+
+  // With credits on one uplink only, each bank with work adds one to its own
+  // shift, so the shifts tie and the rotating priority gives them turns. A
+  // tied shift is passed over at most seven times, once by each other shift.
+  // Waits are counted from 16 cycles after the credit was received, the time
+  // that an accept word takes to show as a descriptor at up_tx.
+  localparam int TURN_LIMIT = 7;
+  localparam int TURN_GRACE = 16;
+  longint credit_time [UPLINKS][RACKS];
+  int turn_uplink = -1;
+  int turn_wait [RACKS];
+  int turn_worst = 0;
+  int turn_sent = 0;
+
   // handshake history
   logic [7:0] tx_valid_q;
   logic [7:0] tx_ready_q;
@@ -193,6 +215,7 @@ module rss_ref
     for (int d = 0; d < racks; d++) begin
       last_enq[d] = -1;
       crossed[d] = -1;
+      backlog_start[d] = 0;
       for (int t = 0; t < HIST; t++) begin
         local_hist[d][t] = 0;
         local_low_hist[d][t] = 0;
@@ -223,6 +246,8 @@ module rss_ref
       lcredit[u] = 0;
       for (int d = 0; d < racks; d++) begin
         icredit[u][d] = 0;
+        credit_given[u][d] = 0;
+        credit_time[u][d] = 0;
         grant_prev[u][d] = grant_now[u][d];
         grant_now[u][d] = 0;
         relay_used_prev[u][d] = relay_used_now[u][d];
@@ -441,6 +466,29 @@ module rss_ref
     missing_this_slot = missing_sure;
   endfunction
 
+  function automatic int backlog(int d);
+    return local_q[d].size() - local_maybe[d];
+  endfunction
+
+  function automatic void check_credit_use();
+    int given = 0;
+    for (int d = 0; d < racks; d++) begin
+      given = 0;
+      for (int u = 0; u < uplinks; u++) given += credit_given[u][d];
+      for (int u = 0; u < uplinks; u++) begin
+        if (!conn[u]) continue;
+        if (icredit[u][d] > 0 && backlog(d) > 0)
+          fail($sformatf("slot %0d uplink %0d: %0d of %0d credits for %0d unused with %0d queued",
+                         cur_slot, u, icredit[u][d], credit_given[u][d], d, backlog(d)));
+        // only where the backlog covers every credit given must this uplink use its own
+        if (credit_given[u][d] > 0 && given <= backlog_start[d] && !credit_use_seen[u][d]) begin
+          credit_use_seen[u][d] = 1;
+          credit_use_pairs++;
+        end
+      end
+    end
+  endfunction
+
   function automatic void end_slot();
     int lat = 0;
     bit all_offers = 0;
@@ -464,6 +512,8 @@ module rss_ref
         end
       latency_slots++;
     end
+
+    if (credit_use_check) check_credit_use();
 
     // every connected uplink carried the whole exchange
     if (!ready_dip && all_offers)
@@ -505,6 +555,7 @@ module rss_ref
       else connected_count++;
     end
     clear_slot_tracking();
+    for (int d = 0; d < racks; d++) backlog_start[d] = backlog(d);
 
     // reservations of the slot that just ended become the previous ones
     for (int d = 0; d < racks; d++) begin
@@ -781,6 +832,34 @@ module rss_ref
       if (icredit[u][d] <= 0)
         fail($sformatf("uplink %0d: descriptor %h for %0d sent to rack %0d without a grant", u, value, d, nb[u]));
       icredit[u][d]--;
+      if (u == turn_uplink) check_turn(u, d);
+    end
+  endfunction
+
+  function automatic void arm_credit_use();
+    credit_use_check = 1;
+    credit_use_pairs = 0;
+    for (int u = 0; u < uplinks; u++)
+      for (int d = 0; d < racks; d++) credit_use_seen[u][d] = 0;
+  endfunction
+
+  function automatic void arm_turns(int u);
+    turn_uplink = u;
+    turn_worst = 0;
+    turn_sent = 0;
+    for (int d = 0; d < racks; d++) turn_wait[d] = 0;
+  endfunction
+
+  function automatic void check_turn(int u, int d);
+    turn_sent++;
+    turn_wait[d] = 0;
+    for (int e = 0; e < racks; e++) begin
+      if (e / D == d / D || icredit[u][e] <= 0 || backlog(e) <= 0 || cycle < credit_time[u][e] + TURN_GRACE) continue;
+      turn_wait[e]++;
+      if (turn_wait[e] > turn_worst) turn_worst = turn_wait[e];
+      if (turn_wait[e] == TURN_LIMIT + 1)
+        fail($sformatf("uplink %0d: %0d descriptors of other banks while %0d in bank %0d held %0d credits and %0d queued",
+                       u, turn_wait[e], e, e / D, icredit[u][e], backlog(e)));
     end
   endfunction
 
@@ -905,7 +984,11 @@ module rss_ref
           b = int'(w[42:40]);
           control_drop(tag != cur_slot && tag != prev_slot);
           if (tag == cur_slot)
-            for (int r = 0; r < rows; r++) icredit[u][D * b + r] = field(w[39:0], r);
+            for (int r = 0; r < rows; r++) begin
+              icredit[u][D * b + r] = field(w[39:0], r);
+              credit_given[u][D * b + r] = field(w[39:0], r);
+              credit_time[u][D * b + r] = cycle;
+            end
         end
         WORD_CREDIT: begin
           control_drop(tag != cur_slot && tag != next_slot && tag != prev_slot);

@@ -489,6 +489,7 @@ module rss_tb;
       fabric.silent[u] = 0;
       fabric.offer_banks[u] = 8;
     end
+    fabric.grant_pairs_on = 0;
   endtask
 
   task automatic drain(int slots);
@@ -710,6 +711,122 @@ module rss_tb;
     end
     $display("fullest relay queue of bank 3: %0d", most);
     if (most < 16) fail($sformatf("relay queues of bank 3 reached only %0d", most));
+
+    credit_rounds();
+    turn_round();
+    ref_model.credit_use_check = 0;
+  endtask
+
+  // credits in quiet slots
+  bit planned [UPLINKS][RACKS];
+  int assigned [UPLINKS];
+
+  // neither direct in the slot of its enqueue nor in the next one
+  function automatic bit open_for(int d, int s, int n);
+    return d != RACK_MAIN && !meets(RACK_MAIN, d, s) && !meets(RACK_MAIN, d, n);
+  endfunction
+
+  // Each destination gets a credit of one from at most two uplinks and exactly
+  // that backlog, enqueued in the slot before. Two is the limit because a
+  // queue passes to another uplink only once the owner's word has been
+  // accepted, about ten cycles a turn. Destinations are chosen until every
+  // uplink has used a credit for every destination.
+  task automatic credit_rounds();
+    int s = 0;
+    int n = 0;
+    int pick = 0;
+    int takers = 0;
+    int left = 0;
+    int rounds = 0;
+    int pairs = 0;
+    traffic_off();
+    fabric.grant_mode = 2;
+    fabric.neighbor_cap = 1;
+    fabric.grant_pairs_on = 1;
+    while (ref_model.queued() > 0) step(1);
+    slot_period = 100;
+    pairs = uplinks * (racks - 1);
+    for (int u = 0; u < uplinks; u++)
+      for (int d = 0; d < racks; d++) planned[u][d] = 0;
+    wait_pulses(1);
+    ref_model.arm_credit_use();
+    left = pairs;
+    while (left > 0 && rounds < 12) begin
+      wait_after_pulse(4);
+      s = ref_model.cur_slot;
+      n = modulo(s + 1, D);
+      fabric.clear_pairs(n);
+      for (int u = 0; u < uplinks; u++) assigned[u] = 0;
+      for (int d = 0; d < racks; d++) begin
+        if (!open_for(d, s, n)) continue;
+        takers = 0;
+        while (takers < 2) begin
+          // the least loaded uplink that still has to use a credit for d
+          pick = -1;
+          for (int u = 0; u < uplinks; u++)
+            if (neighbor(u, n, RACK_MAIN) != RACK_MAIN && !planned[u][d] && (pick < 0 || assigned[u] < assigned[pick]))
+              pick = u;
+          if (pick < 0) break;
+          planned[pick][d] = 1;
+          assigned[pick]++;
+          fabric.grant_pair[n][pick][d] = 1;
+          bm.dest_q.push_back(d);
+          takers++;
+          left--;
+        end
+      end
+      bm.mode = 2;
+      bm.obey = 1;
+      while (bm.dest_q.size() > 0 || bm.holding) step(1);
+      if (cycle > last_pulse + slot_period - 8) fail("backlog for the next slot enqueued too late");
+      rounds++;
+      wait_pulses(1);
+    end
+
+    // the last slot is checked when it ends
+    wait_pulses(1);
+    wait_after_pulse(4);
+    $display("credits used by every uplink for %0d of %0d destinations and uplinks, in %0d slots",
+             ref_model.credit_use_pairs, pairs, rounds);
+    if (ref_model.credit_use_pairs < pairs)
+      fail($sformatf("credit use checked for only %0d of %0d destinations and uplinks", ref_model.credit_use_pairs, pairs));
+  endtask
+
+  // one neighbor grants twelve in each of three banks, so that their shifts tie
+  task automatic turn_round();
+    int banks_used [3] = '{1, 4, 6};
+    int dests [$];
+    int s = 0;
+    int n = 0;
+    int u = 0;
+    s = ref_model.cur_slot;
+    n = modulo(s + 1, D);
+    u = 0;
+    while (neighbor(u, n, RACK_MAIN) == RACK_MAIN) u++;
+    fabric.clear_pairs(n);
+    fabric.neighbor_cap = 16;
+    dests = {};
+    foreach (banks_used[i])
+      for (int d = D * banks_used[i]; d < D * (banks_used[i] + 1); d++)
+        if (open_for(d, s, n)) begin
+          dests.push_back(d);
+          fabric.grant_pair[n][u][d] = 1;
+          break;
+        end
+    repeat (12) foreach (dests[i]) bm.dest_q.push_back(dests[i]);
+    bm.mode = 2;
+    bm.obey = 0;
+    while (bm.dest_q.size() > 0 || bm.holding) step(1);
+    wait_pulses(1);
+    ref_model.arm_turns(u);
+    wait_pulses(1);
+    wait_after_pulse(4);
+    ref_model.turn_uplink = -1;
+    $display("uplink %0d: %0d descriptors for %0d destinations, longest wait of a tied bank %0d",
+             u, ref_model.turn_sent, dests.size(), ref_model.turn_worst);
+    if (ref_model.turn_sent < 12 * dests.size())
+      fail($sformatf("uplink %0d sent only %0d of %0d descriptors on its credits", u, ref_model.turn_sent, 12 * dests.size()));
+    fabric.grant_pairs_on = 0;
   endtask
 
   // offers that come late, early or never
