@@ -1,8 +1,8 @@
 Slow model against the routed block
 ===================================
 
-The hand-off views of layout ``rss7`` were written by ``make views`` from a
-copy of its final database, and ``make views-check`` then timed three port
+The hand-off views of the final layout ``rss8`` (commit ``6f16699``) were
+written by ``make views`` from its final database, and ``make views-check`` then timed three port
 paths twice at SS, 0.63 V, 100 C with the grade's aged derates: once on the
 routed database with the views' SPEF, and once on ``rss_slow.lib`` as a
 single cell in a wrapper (``flow/views_compare.tcl``). Both sessions use the
@@ -20,58 +20,58 @@ because a model arc is the worst over the registers that its port reaches.
      - Routed block (ps)
      - Model (ps)
      - Model less block (ps)
-   * - ``up_rx_data[329]``
-     - to ``uplink[6].slice.rx_class[0]``
+   * - ``up_rx_valid[4]``
+     - to ``uplink[4].slice.arr_dest[3]``
      - setup
-     - 1,073.73
-     - 1,073.73
+     - 1,076.42
+     - 1,076.42
      - 0.00
-   * - ``up_rx_data[329]``
-     - to ``uplink[6].slice.arr_dest[1]``
+   * - ``up_rx_valid[4]``
+     - to ``uplink[4].slice.arr_valid``
      - hold
-     - -197.24
-     - -197.24
+     - -199.99
+     - -199.99
      - 0.00
-   * - ``dlv_desc[41]``
-     - from ``port.delivery_lane[1].lane_buffer.out_data[7]``
+   * - ``dlv_desc[54]``
+     - from ``port.delivery_lane[1].lane_buffer.out_data[20]``
      - setup
-     - 382.56
-     - 378.47
-     - -4.09
-   * - ``dlv_desc[41]``
+     - 381.91
+     - 377.73
+     - -4.18
+   * - ``dlv_desc[54]``
      - same register
      - hold
-     - 631.29
-     - 630.95
-     - -0.33
+     - 639.20
+     - 638.86
+     - -0.34
    * - ``hrdata[30]``
      - from ``slave.hrdata[30]``
      - setup
-     - 2,917.58
-     - 2,916.95
-     - -0.63
+     - 2,919.31
+     - 2,918.74
+     - -0.58
    * - ``hrdata[30]``
      - same register
      - hold
-     - 329.23
-     - 329.16
-     - -0.07
+     - 328.06
+     - 327.98
+     - -0.08
 
 The input's hold slack is negative only because its minimum budget is 0
-at the port here: the hold check of ``up_rx_data`` needs 197 ps after the
+at the port here: the hold check of ``up_rx_valid`` needs 200 ps after the
 clock edge at the pin, which the real budget, counted from the mean clock
-arrival of about 319 ps, covers.
+arrival of 320.5 ps, covers.
 
 The model is exact on the input, whose setup and hold arcs were written with
 the derates in place. Its output arcs hold no derate, so the grade must treat
 the model as any other cell: the late cell derate of 1.1235 then applies to
 the whole arc, wires included, which the routed block derates by 1.05 only.
-That makes the model 4.1 ps pessimistic at ``dlv_desc[41]`` (793.4 ps from
-the clock port in the routed block, 797.5 ps in the model) and 0.6 ps at
+That makes the model 4.2 ps pessimistic at ``dlv_desc[54]`` and 0.6 ps at
 ``hrdata[30]``.
 
-Two ways of applying the grade were tried first, and both hid part of the
-output paths:
+Two ways of applying the grade were tried first, on layout ``rss7`` (ports
+``up_rx_data[329]`` and ``dlv_desc[41]``, whose figures above were 0.00,
+-4.09 and -0.63 ps), and both hid part of the output paths:
 
 .. list-table::
    :header-rows: 1
