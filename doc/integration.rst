@@ -48,7 +48,7 @@ Pins
 ----
 
 Signal pins sit on three layers along the four edges, as placed in layout
-``rss7``. Positions run from west
+``rss8``. Positions run from west
 to east on the north and south edges and from south to north on the west and
 east edges.
 
@@ -127,8 +127,8 @@ the models can be balanced to the block's registers rather than to its pins.
 
 Every port budget in ``rss_func.sdc`` counts from the mean clock arrival at
 the block's registers, not from the clock pin. The SDC names the register
-nearest that mean (``uplink[2].slice.hold_word[9]`` for ``clk`` and
-``slave.hrdata[30]`` for ``hclk`` in layout ``rss7``) as the reference pin
+nearest that mean (``queue[4].bank.credit[49]`` for ``clk`` and
+``slave.access_wdata[5]`` for ``hclk`` in layout ``rss8``) as the reference pin
 of each input and output delay. Seen from the pin, a budget is therefore
 shifted by the mean arrival (``clk_arrival``, ``hclk_arrival``). The chip
 meets the budgets when its own registers on these paths are clocked at the
@@ -188,7 +188,7 @@ that is pending or starts while the core's reset flag is up ends with an
 ERROR response. A fabric reset alone leaves the core running on its own
 configuration, with ``hreadyout`` high and ``irq`` low. The AHB slave takes
 a transfer in the first cycle after ``hresetn`` rises. The behaviour is
-defined in :doc:`specification`, section Clocks, resets and modes.
+defined in ``doc/specification.rst``, section "Clocks, resets and modes".
 
 Scan
 ----
@@ -281,61 +281,61 @@ Figures
      - Run
    * - ``setup_slack``
      - setup slack at SS aged, functional and shift modes
-     - +38.7 ps, +164.5 ps
-     - sign-off, ``rss7``
+     - +41.1 ps, +164.5 ps
+     - sign-off, ``rss8``
    * - ``hold_slack``
      - hold slack, worst corner (FF)
-     - +14.7 ps
-     - sign-off, ``rss7``
+     - +14.3 ps
+     - sign-off, ``rss8``
    * - ``clk_arrival``
      - mean ``clk`` arrival at the registers, SS, TT, FF
-     - 333, 239, 191 ps
-     - sign-off, ``rss6``
+     - 335, 240, 192 ps
+     - sign-off, ``rss8``
    * - ``clk_arrival``
      - the same at SS, views session
-     - 318.8 ps
-     - views, ``rss7``
+     - 320.5 ps
+     - views, ``rss8``
    * - ``hclk_arrival``
      - mean ``hclk`` arrival at the registers, SS, TT, FF
      - 110, 77, 61 ps
-     - sign-off, ``rss6``
+     - sign-off, ``rss8``
    * - ``hclk_arrival``
      - the same at SS, views session
-     - 100.7 ps
-     - views, ``rss7``
+     - 100.8 ps
+     - views, ``rss8``
    * - ``clk_tree_*``
      - ``clk`` clock tree path in the models, min to max, SS, TT, FF
-     - 280.5 to 332.5, 209.1 to 248.3, 166.7 to 200.9 ps
-     - views, ``rss7``
+     - 281.4 to 334.2, 210.3 to 249.3, 168.2 to 203.0 ps
+     - views, ``rss8``
    * - ``hclk_tree_*``
      - ``hclk`` clock tree path in the models, min to max, SS, TT, FF
-     - 91.5 to 104.2, 66.9 to 74.8, 52.9 to 60.1 ps
-     - views, ``rss7``
+     - 91.7 to 104.7, 66.6 to 75.2, 52.5 to 60.2 ps
+     - views, ``rss8``
    * - ``clock_skew``
      - skew between registers, ports' registers from the mean
-     - 37 ps, 21 ps
-     - sign-off, ``rss6``
+     - 39 ps, 23 ps
+     - sign-off, ``rss8``
    * - ``model_error``
      - slow model less routed block, worst of three ports
-     - 4.1 ps pessimistic (``dlv_desc[41]`` setup)
-     - views check, ``rss7``
+     - 4.2 ps pessimistic (``dlv_desc[54]`` setup)
+     - views check, ``rss8``
    * - ``power``
      - power on the workload at TT, of which SRAMs (estimate)
-     - 62.48 mW, 35.70 mW
-     - sign-off, ``rss7``
+     - 62.50 mW, 35.70 mW
+     - sign-off, ``rss8``
    * - ``leakage``
      - leakage at TT
      - 1.09 mW
-     - sign-off, ``rss7``
+     - sign-off, ``rss8``
    * - ``ir_block``
      - static drop in the block, VDD and VSS (estimate)
      - 1.134% (7.94 mV) on VSS, 1.125% (7.87 mV) on VDD
-     - sign-off, ``rss7``
+     - sign-off, ``rss8``
    * - ``ir_left``
      - rest of the 3% limit for the chip's grid (estimate)
      - 1.87% (13.1 mV)
-     - from ``ir_block``, ``rss7``
+     - from ``ir_block``, ``rss8``
    * - scan chains
      - flops on each chain
      - as in `Scan`_
-     - ``scan_chains.txt``, ``rss7``
+     - ``scan_chains.txt``, ``rss8``

@@ -133,6 +133,26 @@ cell area after the last stage reached, without fill.
      - 0
      - 5 by sign-off in 114 of 570 windows (V0.M1.AUX.3)
      - 56.6% utilization routed
+   * - rss8a
+     - as rss7, detailed routing from M2
+     - 292.0 x 185.8
+     - GDS, sign-off of DRC, routing, slack and electrical
+     - +15.4 (sign-off +41.1)
+     - 0
+     - +1.3 (sign-off +14.3)
+     - 0
+     - 0 by sign-off in 114 of 570 windows; no M1 wire
+     - 56.6% utilization routed
+   * - rss8
+     - rss8a's sources at ``6f16699``, from a clean checkout; the same DEF
+     - 292.0 x 185.8
+     - GDS, whole sign-off with the release bars
+     - sign-off +41.1
+     - 0
+     - sign-off +14.3
+     - 0
+     - 0 by sign-off in 114 of 570 windows
+     - 56.6% utilization routed
 
 Records
 -------
@@ -143,7 +163,12 @@ Records
 - ``rss_final_layout.rst``: the final RTL to GDS, its checks and sign-off.
 - ``rss5_clock_ports.rst``: the clock ports on the trunk layers.
 - ``rss6_signoff.rst``: the whole sign-off of the frozen RTL, and ``rss7``.
+- ``rss8_signoff.rst``: the closure of the final layout and its whole
+  sign-off, with ``rss8_reports.rst``, the excerpts of its reports.
+- ``views_check.rst``: the slow model against the routed block.
+- ``release_1.0.rst``: the release of ``rss8``.
 
 ``signoff.csv`` is written by sign-off (``signoff run signoff/rss.toml
---only ... --record``, run ``rss7``) and holds the figures that later runs are
-held to within 2%.
+--only size,placement,routing,power,slack,bench,constrained,exceptions
+--record``, run ``rss8_record`` on the layout of ``rss8``) and holds the
+figures that later runs are held to within 2%.
