@@ -1,10 +1,21 @@
 name,figure,value
+rss,bench_delivery_per_cycle,0.988
+rss,bench_dequeue_per_cycle,2.173
+rss,bench_exchange_latency_cycles,10
+rss,bench_local_enqueue_per_cycle,1
+rss,bench_relay_enqueue_per_cycle,1.542
+rss,bench_window_end_ns,1886
+rss,bench_window_start_ns,682
 rss,cell_area_um2,26327.5
 rss,core_area_um2,52202.5
 rss,die_area_um2,54247.9
-rss,hold_slack_ns,0.014694
+rss,excepted_endpoints,644
+rss,exceptions,10
+rss,hold_slack_ns,0.014297
+rss,max_delays_ns,1.176
 rss,period_ns,1.176
-rss,power_mw,62.4786
-rss,setup_slack_ns,0.038652
+rss,power_mw,62.4987
+rss,setup_slack_ns,0.041094
 rss,synth_cells,121885
-rss,wire_length_um,963677
+rss,timed_endpoints,120278
+rss,wire_length_um,966376
