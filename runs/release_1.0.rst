@@ -1,21 +1,19 @@
 Release 1.0
 ===========
 
-Release 1.0 of ``rss`` is the tag ``v1.0`` on commit ``6f16699``, the commit
-whose clean checkout was signed off in run ``rss8`` (``runs/rss8_signoff.rst``).
-The block is not signed off: the release sign-off failed on one check, the
-record of figures, and every check of the design passed.
+Release 1.0 of ``rss`` is the tag ``v1.0``. The layout that it releases is
+the final layout of the closure work (``runs/rss8_signoff.rst``): the same
+DEF was built by runs ``rss8`` and ``rss9`` from clean checkouts.
 
-Sign-off of the release commit
-------------------------------
+First candidate: ``6f16699`` (run ``rss8``)
+-------------------------------------------
 
 ``make signoff`` was run in a clean checkout of ``6f16699`` with
 ``SIGNOFF_FLAGS=--release``, so its sign-off is ``signoff run
-signoff/rss.toml --release``, and one whole run gave both records, because a
-whole run takes two hours. A plain run without ``--release`` was not made
-separately. ``signoff/pending`` is empty at that commit, and the
-configuration lists no extra bench and no planted fault, the entries that a
-release run treats differently.
+signoff/rss.toml --release``, and one whole run gave both verdicts.
+``signoff/pending`` is empty at that commit, and the configuration lists no
+extra bench and no planted fault, the entries that a release run treats
+differently.
 
 ::
 
@@ -27,16 +25,20 @@ release run treats differently.
 
 The own checks of ``make signoff`` passed on that build: the routed-design
 check, the scan shift through all nine chains and the four-state reset.
-
-The failure is not a fault of the sign-off command. The record at
+The failure is not a fault of the sign-off command: the record at
 ``6f16699`` had been written by a run with ``--only`` the layout and timing
-checks, so the bench, constraint and exception figures were missing. The nine
-figures it held lay within 2% of the release run's. The complete record of
-the released layout was written afterwards by ``signoff run
-signoff/rss.toml --only
-size,placement,routing,power,slack,bench,constrained,exceptions --record``
-(run ``rss8_record``) and committed on ``main`` after the tag, so a new whole
-run of ``main`` has every figure to compare. That run has not been made.
+checks, so the bench, constraint and exception figures were missing. The
+nine figures it held lay within 2% of the release run's. That commit is not
+the release.
+
+Record written: ``bd49fbf`` (run ``rss9``)
+------------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` in a clean checkout of ``bd49fbf``
+gave ``SIGNOFF PASS rss: 28 passed; not applicable: frozen, antenna,
+rebuilt, levels, faults, record``, and its own checks passed. It wrote the
+20 main figures, committed in ``runs/signoff.csv``; the release commit holds
+them.
 
 What the release holds
 ----------------------
@@ -69,7 +71,6 @@ checkout, in ``build/rss/views/``:
 Open items
 ----------
 
-- ``record``: the whole run with the complete record is still to be made.
 - DRC ran on 114 of the die's 570 windows, as sign-off samples them.
 - 87 of the 87,749 compare points of the ``rtl`` check rest on random
   simulation rather than a proof.

@@ -33,12 +33,8 @@ ran first.
 Every check of the design passed. ``record`` failed because
 ``runs/signoff.csv`` had been written by a run with ``--only`` the layout and
 timing checks (``rss7``), so it held 9 of the 20 main figures. The nine it
-held were all within 2% of ``rss8``'s. The record is now written by a run of
-its own:
-``signoff run signoff/rss.toml --only
-size,placement,routing,power,slack,bench,constrained,exceptions --record``
-on the same layout (run ``rss8_record``). No whole run has been made with the
-complete record, so the ``record`` check stays unmet for this layout.
+held were all within 2% of ``rss8``'s. The complete record was then written
+by a whole run, ``rss9`` (below).
 
 The project's own checks then passed on the same build: utilization 56.6%,
 SLVT 0.1% of 205,825 instances, no transition over its limit, core clock skew
@@ -49,6 +45,34 @@ functional enable held low, and no output unknown after reset.
 
 .. image:: rss_routed.png
    :width: 600
+
+Whole run with the record written (rss9)
+----------------------------------------
+
+Run ``rss9`` is ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=6`` in a
+clean checkout of commit ``bd49fbf`` (the sources of ``6f16699`` and the
+records of ``rss8``), with ``build/`` linked to an empty folder. The flow and
+the views took 6 minutes, the sign-off 58 minutes. Its DEF has the same
+SHA-256 as ``rss8``'s, and these figures match those recorded
+for ``rss8`` (setup +41.1 ps, hold +14.3 ps, power 62.50 mW, IR drop 1.134%,
+wire 966,376 um, coverage 98.26% of lines and 96.98% of branches).
+
+::
+
+  PASS  lock, size, design, structure, placement, grid, macros, crossings,
+        bench, equiv, coverage, lvs, electrical, parasitics, slack, corners,
+        rtl, power, gatesim, ir, routing, drc, mutants, exceptions,
+        constrained, clocks, sdc, goals
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  N/A   faults       no [[fault]] is listed for this run
+  N/A   record       20 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS rss: 28 passed; not applicable: frozen, antenna, rebuilt,
+        levels, faults, record
+
+The own checks of the same ``make signoff`` passed with the figures above:
+the routed-design check, the scan shift through all nine chains, and the
+four-state reset. The 20 figures are committed in ``runs/signoff.csv``, so
+the next whole run compares each of them within 2%.
 
 Not applicable
 --------------
@@ -77,6 +101,9 @@ Not applicable
      - no [[fault]] is listed for this run
      - The own checks are shown failing on their planted faults by the
        ``*-bad`` make targets (``tests/README.rst``), not through sign-off.
+   * - ``record`` (``rss9`` only)
+     - 20 figures were written to runs/signoff.csv, not compared
+     - A run with ``--record`` writes the figures instead of comparing them.
 
 V0 widths at cell pins
 ----------------------

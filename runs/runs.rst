@@ -153,6 +153,16 @@ cell area after the last stage reached, without fill.
      - 0
      - 0 by sign-off in 114 of 570 windows
      - 56.6% utilization routed
+   * - rss9
+     - the sources of ``6f16699`` at ``bd49fbf``, from a clean checkout; the same DEF
+     - 292.0 x 185.8
+     - GDS, whole sign-off writing the record: SIGNOFF PASS
+     - sign-off +41.1
+     - 0
+     - sign-off +14.3
+     - 0
+     - 0 by sign-off in 114 of 570 windows
+     - 56.6% utilization routed
 
 Records
 -------
@@ -163,12 +173,12 @@ Records
 - ``rss_final_layout.rst``: the final RTL to GDS, its checks and sign-off.
 - ``rss5_clock_ports.rst``: the clock ports on the trunk layers.
 - ``rss6_signoff.rst``: the whole sign-off of the frozen RTL, and ``rss7``.
-- ``rss8_signoff.rst``: the closure of the final layout and its whole
-  sign-off, with ``rss8_reports.rst``, the excerpts of its reports.
+- ``rss8_signoff.rst``: the closure of the final layout, its whole sign-off
+  ``rss8`` and the whole run ``rss9`` that wrote the record, with
+  ``rss8_reports.rst``, the excerpts of the reports.
 - ``views_check.rst``: the slow model against the routed block.
-- ``release_1.0.rst``: the release of ``rss8``.
+- ``release_1.0.rst``: release 1.0 and its sign-off runs.
 
-``signoff.csv`` is written by sign-off (``signoff run signoff/rss.toml
---only size,placement,routing,power,slack,bench,constrained,exceptions
---record``, run ``rss8_record`` on the layout of ``rss8``) and holds the
-figures that later runs are held to within 2%.
+``signoff.csv`` is written by sign-off (``make signoff
+SIGNOFF_FLAGS=--record``, run ``rss9``) and holds the 20 main figures that
+later runs are held to within 2%.
