@@ -1,12 +1,59 @@
 Release 1.0
 ===========
 
-Release 1.0 of ``rss`` is the tag ``v1.0``. The layout that it releases is
-the final layout of the closure work (``runs/rss8_signoff.rst``): the same
-DEF was built by runs ``rss8`` and ``rss9`` from clean checkouts.
+Release 1.0 of ``rss`` is the tag ``v1.0`` on commit ``cd43365``. It is
+signed off: the ``make signoff`` of a clean checkout of that commit gave
+``SIGNOFF PASS`` with every own check passing (run ``rss10``), and
+``signoff run signoff/rss.toml --release`` on the same build gave
+``SIGNOFF PASS`` (run ``rss10r``). The layout that it releases is the final
+layout of the closure work (``runs/rss8_signoff.rst``): runs ``rss8``,
+``rss9`` and ``rss10`` built the same DEF from clean checkouts.
 
-First candidate: ``6f16699`` (run ``rss8``)
+Sign-off of the release commit: ``cd43365``
 -------------------------------------------
+
+Run ``rss10`` is ``make signoff SIGNOFF_JOBS=6`` in a clean checkout of
+``cd43365``, with ``build/`` linked to an empty folder: synthesis, every
+layout stage, the views, the whole sign-off and the own checks, with no
+flags. ``signoff/pending`` is empty at that commit, and ``record`` compared
+all 20 main figures with ``runs/signoff.csv``.
+
+::
+
+  PASS  record       22 of 22 items passed, 0 s
+  SIGNOFF PASS rss: 29 passed; not applicable: frozen, antenna, rebuilt,
+        levels, faults
+
+  pass  utilization 56.6% (goal 56%, within 2 points)
+  pass  SLVT share 0.1% of 205825 instances (at most 35%)
+  pass  transition limits: 0 pins over
+  pass  clock clk skew 36.0 ps at 28850 registers, insertion 308.6 to 344.6 ps, no derates (at most 60 ps)
+  pass  clock hclk skew 5.6 ps at 101 registers, insertion 109.1 to 114.7 ps, no derates (at most 60 ps)
+  pass  SRAM clock arrivals 350.1 to 374.2 ps in the registers' span of 343.8 to 384.4 ps (late, rising); outside: none
+  check: routed design passes
+  pass  clock trunks below M6 only for pin access: 1863 nets
+  SCAN SHIFT PASS: 9 chains, 1424 clock gates on their test enable
+  RESET X PASS
+
+Run ``rss10r`` is ``signoff run signoff/rss.toml --release --out
+build/signoff/rss_release -j 6`` on the build of ``rss10``, right after it.
+The release bars found nothing open:
+
+::
+
+  PASS  record       22 of 22 items passed, 0 s
+  figures: ... power_mw=62.499 period_ns=1.176 setup_slack_ns=0.041094
+           hold_slack_ns=0.014297 timed_endpoints=1.2028e+05 exceptions=10 ...
+  SIGNOFF PASS rss: 29 passed; not applicable: frozen, antenna, rebuilt,
+        levels, faults
+
+Each check that printed N/A, with its reason, is listed in
+``runs/rss8_signoff.rst``. The flow and views took 6 minutes, the sign-off of
+``rss10`` 56 minutes, its own checks 7 minutes, and the sign-off of
+``rss10r`` 65 minutes.
+
+Earlier candidate: ``6f16699`` (run ``rss8``)
+---------------------------------------------
 
 ``make signoff`` was run in a clean checkout of ``6f16699`` with
 ``SIGNOFF_FLAGS=--release``, so its sign-off is ``signoff run
@@ -37,14 +84,14 @@ Record written: ``bd49fbf`` (run ``rss9``)
 ``make signoff SIGNOFF_FLAGS=--record`` in a clean checkout of ``bd49fbf``
 gave ``SIGNOFF PASS rss: 28 passed; not applicable: frozen, antenna,
 rebuilt, levels, faults, record``, and its own checks passed. It wrote the
-20 main figures, committed in ``runs/signoff.csv``; the release commit holds
-them.
+20 main figures, committed in ``runs/signoff.csv`` by ``030d4b4``; the
+release commit holds them.
 
 What the release holds
 ----------------------
 
-The views that ``make views`` builds from the final database of that
-checkout, in ``build/rss/views/``:
+The views that ``make views`` builds from the final database of a clean
+checkout of the release commit, in ``build/rss/views/``:
 
 .. list-table::
    :header-rows: 1

@@ -5,6 +5,10 @@ Excerpts of the reports of run ``rss8`` (``runs/rss8_signoff.rst``), the
 whole sign-off of commit ``6f16699``. Timing is at SS 0.63 V 100 C with the
 aged derates, at TT, and at FF fresh, in the ``func`` mode (``clk`` at
 1.176 ns, ``hclk`` at 3.333 ns) and the ``shift`` mode (both at 10 ns).
+The release runs ``rss10`` and ``rss10r`` of commit ``cd43365`` built the
+same DEF, and their reports give the same figures: setup +41.1 ps and hold
++14.3 ps, power 62.50 mW, IR drop 1.134%, clock skew 39.2 ps, coverage
+98.26% and 96.98%, mutants 30 of 30 and 20 of 20, DRC 0 in its windows.
 
 Timing
 ------

@@ -1,6 +1,9 @@
 Closure of the final layout
 ===========================
 
+The final layout is signed off by run ``rss10`` (below); ``rss8`` is the
+closure run on which the fixes of this record were measured.
+
 Run ``rss8`` is ``make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=6`` in a
 clean checkout of commit ``6f16699``, with ``build/`` linked to an empty
 folder. It synthesized the RTL, took it through every layout stage to the GDS,
@@ -73,6 +76,18 @@ The own checks of the same ``make signoff`` passed with the figures above:
 the routed-design check, the scan shift through all nine chains, and the
 four-state reset. The 20 figures are committed in ``runs/signoff.csv``, so
 the next whole run compares each of them within 2%.
+
+Whole run with the record compared (rss10)
+------------------------------------------
+
+Run ``rss10`` is ``make signoff SIGNOFF_JOBS=6`` in a clean checkout of the
+release commit ``cd43365``, with no flags. It built the same DEF again and
+gave ``SIGNOFF PASS rss: 29 passed; not applicable: frozen, antenna,
+rebuilt, levels, faults``, with ``record`` comparing all 20 main figures
+(``PASS record 22 of 22 items passed``), and every own check passed. Run
+``rss10r``, ``signoff run signoff/rss.toml --release`` on the same build,
+gave ``SIGNOFF PASS`` with the same 29 checks. ``runs/release_1.0.rst`` gives
+their lines.
 
 Not applicable
 --------------

@@ -163,6 +163,16 @@ cell area after the last stage reached, without fill.
      - 0
      - 0 by sign-off in 114 of 570 windows
      - 56.6% utilization routed
+   * - rss10
+     - the release commit ``cd43365``, from a clean checkout; the same DEF
+     - 292.0 x 185.8
+     - GDS, whole sign-off: SIGNOFF PASS, and PASS with the release bars (``rss10r``)
+     - sign-off +41.1
+     - 0
+     - sign-off +14.3
+     - 0
+     - 0 by sign-off in 114 of 570 windows
+     - 56.6% utilization routed
 
 Records
 -------
@@ -174,7 +184,8 @@ Records
 - ``rss5_clock_ports.rst``: the clock ports on the trunk layers.
 - ``rss6_signoff.rst``: the whole sign-off of the frozen RTL, and ``rss7``.
 - ``rss8_signoff.rst``: the closure of the final layout, its whole sign-off
-  ``rss8`` and the whole run ``rss9`` that wrote the record, with
+  ``rss8``, the whole run ``rss9`` that wrote the record and the release
+  runs ``rss10`` and ``rss10r``, with
   ``rss8_reports.rst``, the excerpts of the reports.
 - ``views_check.rst``: the slow model against the routed block.
 - ``release_1.0.rst``: release 1.0 and its sign-off runs.
