@@ -152,6 +152,22 @@ DRC and LVS
   pass  lvs:opens  0 of 202903 nets open
   note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
 
+More DRC draws on the GDS of ``rss10`` (run ``rss10d``, ``signoff run
+signoff/rss.toml --only drc --seed N``), 114 windows each:
+
+::
+
+  seed 1  PASS  drc  3 of 3 items passed, 719 s
+  seed 2  PASS  drc  3 of 3 items passed, 736 s
+  seed 3  PASS  drc  3 of 3 items passed, 762 s
+  seed 4  PASS  drc  3 of 3 items passed, 814 s
+  seed 5  PASS  drc  3 of 3 items passed, 816 s
+  seed 6  PASS  drc  3 of 3 items passed, 785 s
+  seed 7  PASS  drc  3 of 3 items passed, 752 s
+  seed 8  PASS  drc  3 of 3 items passed, 764 s
+  seed 9  PASS  drc  3 of 3 items passed, 770 s
+  windows checked over the default draw and these nine: 443 of 570
+
 Own checks
 ----------
 

@@ -270,7 +270,12 @@ derates.
 Not checked
 -----------
 
-DRC ran on the 114 windows that sign-off samples, of 570. The ``rtl`` check
+DRC ran on the 114 windows that sign-off samples, of 570. Run ``rss10d``
+drew other windows of the release GDS of ``rss10`` with ``signoff run
+signoff/rss.toml --only drc --seed N`` for N from 1 to 9, 114 windows each;
+every draw passed (``PASS drc 3 of 3 items passed``). Counted by the position
+of each window's cut-out GDS, the default draw and these cover 443 distinct
+windows of the 570, so 127 windows have never been checked. The ``rtl`` check
 notes that 87 of its 87,749 compare points rest on 20,000 random cycles
 (``grant.pend_dec`` registers) rather than a proof. The SRAM paths, power and
 IR drop rest on the SRAM's typical-only views and are estimates.

@@ -173,6 +173,16 @@ cell area after the last stage reached, without fill.
      - 0
      - 0 by sign-off in 114 of 570 windows
      - 56.6% utilization routed
+   * - rss10d
+     - the GDS of ``rss10``
+     - 292.0 x 185.8
+     - DRC alone, 9 more draws of 114 windows (``--seed 1`` to ``9``)
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0 in each draw; 443 of 570 windows checked over all draws
+     - 56.6% utilization routed
 
 Records
 -------
