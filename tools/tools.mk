@@ -15,9 +15,10 @@ SS_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach group,INVBUF SIMPLE AO OA SEQ,$(w
 SRAM_LIB := $(ASAP7_LIB)/fakeram7_256x34.lib
 
 # synthesis
-$(SYNTH_DIR)/synth.v: tools/synth.tcl flow/grade.tcl constraints/rss_func.sdc $(DESIGN_JSON) $(RTL_FILES)
+SYNTH_SDC ?= constraints/rss_func.sdc
+$(SYNTH_DIR)/synth.v: tools/synth.tcl flow/grade.tcl $(SYNTH_SDC) $(DESIGN_JSON) $(RTL_FILES)
 	mkdir -p $(SYNTH_DIR)/reports
-	gatesyn tools/synth.tcl $(DESIGN_JSON) $(SYNTH_DIR) > $(SYNTH_DIR)/reports/synth.log 2>&1 \
+	gatesyn tools/synth.tcl $(DESIGN_JSON) $(SYNTH_DIR) $(SYNTH_SDC) > $(SYNTH_DIR)/reports/synth.log 2>&1 \
 	  || (tail -20 $(SYNTH_DIR)/reports/synth.log; exit 1)
 	grep -E 'FLOW-04[0-2]' $(SYNTH_DIR)/reports/synth.log
 	! grep -E 'SDC-006|SDC-002\] [^ ]*(constraints|flow)/' $(SYNTH_DIR)/reports/synth.log || (rm -f $@; exit 1)
