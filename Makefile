@@ -25,12 +25,18 @@ model:
 # Every step runs, and the target fails if any of them failed.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?=
-signoff: $(BUILD)/final.gds views
+# Release 1.0 is signed off first, then release 1.1, made on its database
+# by eco/eco.mk. The runs follow each other, as each takes most of the
+# machine's memory.
+ECO_SIGNOFF_FLAGS ?=
+signoff: $(BUILD)/final.gds views eco-layout eco-views
 	@status=0; \
 	  signoff run signoff/rss.toml --out build/signoff/rss -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	  $(MAKE) check-routed || status=1; \
 	  $(MAKE) scan-shift || status=1; \
 	  $(MAKE) reset-x || status=1; \
+	  signoff run signoff/rss_eco.toml --out build/signoff/rss_eco -j $(SIGNOFF_JOBS) $(ECO_SIGNOFF_FLAGS) || status=1; \
+	  $(MAKE) eco-checks || status=1; \
 	  exit $$status
 
 .PHONY: check-routed
@@ -202,3 +208,5 @@ clean:
 	  $(BUILD)/scan_chains.txt $(BUILD)/reports/dplace_* $(BUILD)/logs $(BUILD)/picture
 
 FORCE:
+
+include eco/eco.mk

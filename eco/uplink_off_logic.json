@@ -1,0 +1,6 @@
+{
+  "top": "rss_uplink_off_logic",
+  "files": [
+    "eco/uplink_off_logic.v"
+  ]
+}
