@@ -6,7 +6,6 @@ ECO_JSON := eco/design.json
 ECO_PATCHES := eco/rtl.patch eco/tb.patch
 ECO_START := $(BUILD)/final.odb
 ECO_BASE := $(wildcard rtl/*.v tb/*.sv)
-ECO_LOGIC := $(ECO_BUILD)/logic/synth.v
 
 .PHONY: eco-source eco-synth eco-layout eco-views eco-views-compare eco-check-routed eco-scan-shift eco-reset-x eco-checks
 
@@ -28,20 +27,20 @@ $(ECO_SRC)/rtl/%.v $(ECO_SRC)/tb/%.sv: $(ECO_SRC)/patched.stamp
 eco-source: $(ECO_SRC)/patched.stamp
 
 # reference netlist of the patched copy, and the added logic alone
-$(ECO_BUILD)/synth.v: $(ECO_SRC)/patched.stamp FORCE
-	@$(MAKE) --no-print-directory synth DESIGN_JSON=$(ECO_JSON) SYNTH_DIR=$(ECO_BUILD)
+# Synthesis decides from its own inputs whether to run again.
+ECO_REFERENCE := $(ECO_BUILD)/reference/synth.v
+ECO_LOGIC := $(ECO_BUILD)/logic/synth.v
 
-$(ECO_LOGIC): eco/uplink_off_logic.v eco/uplink_off_logic.json eco/uplink_off_logic.sdc FORCE
+eco-synth: $(ECO_SRC)/patched.stamp
+	@$(MAKE) --no-print-directory synth DESIGN_JSON=$(ECO_JSON) SYNTH_DIR=$(ECO_BUILD)/reference
 	@$(MAKE) --no-print-directory synth DESIGN_JSON=eco/uplink_off_logic.json SYNTH_DIR=$(ECO_BUILD)/logic \
 	  SYNTH_SDC=eco/uplink_off_logic.sdc
 
-eco-synth: $(ECO_BUILD)/synth.v $(ECO_LOGIC)
-
 # change on the routed release 1.0 database
-eco_change_inputs := $(ECO_START) $(BUILD)/scan_chains.txt $(ECO_BUILD)/synth.v $(ECO_LOGIC) \
+eco_change_inputs := $(ECO_START) $(BUILD)/scan_chains.txt $(ECO_REFERENCE) $(ECO_LOGIC) \
   flow/eco_uplink_off.tcl $(SDC) flow/grade.tcl
 
-$(ECO_BUILD)/change.stamp: $(ECO_START) $(ECO_BUILD)/synth.v $(ECO_LOGIC) FORCE
+$(ECO_BUILD)/change.stamp: $(ECO_START) eco-synth FORCE
 	@sh flow/stamp.sh $@ $(STAGE_COMMON) $(eco_change_inputs)
 
 $(ECO_BUILD)/change.odb: $(ECO_BUILD)/change.stamp
@@ -62,7 +61,7 @@ $(ECO_BUILD)/final.odb: $(ECO_BUILD)/final.stamp
 
 $(ECO_BUILD)/final.def $(ECO_BUILD)/final.v: $(ECO_BUILD)/final.odb
 
-$(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.def flow/gds_merge.py
+$(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.def flow/gds_merge.py
 	$(PYTHON_EXE) flow/gds_merge.py $(ECO_BUILD)/final.def $@ > $(ECO_BUILD)/logs/gds.log 2>&1 \
 	  || (tail -20 $(ECO_BUILD)/logs/gds.log; exit 1)
 
@@ -92,7 +91,7 @@ $(ECO_VIEW_DIR)/rss.gds: $(ECO_BUILD)/final.gds
 	@mkdir -p $(dir $@)
 	ln -f $< $@ 2>/dev/null || cp $< $@
 
-$(ECO_VIEW_DIR)/rss.v: $(ECO_BUILD)/final.v
+$(ECO_VIEW_DIR)/rss.v: $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.v
 	@mkdir -p $(dir $@)
 	ln -f $< $@ 2>/dev/null || cp $< $@
 

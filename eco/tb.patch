@@ -1,46 +1,28 @@
-diff -ruN a/tb/rss_fabric.sv b/tb/rss_fabric.sv
---- a/tb/rss_fabric.sv
-+++ b/tb/rss_fabric.sv
-@@ -32,6 +32,9 @@
-   real deliver_rate = 1.0 / 7.0;
-   int idle_percent = 0;
-   bit silent [UPLINKS];
-+  // a neighbor that has not heard of the fault: deliveries without link
-+  // credits and one relay descriptor a slot that nobody granted
-+  bit blind [UPLINKS];
-   // grants by slot tag, uplink and destination, where the test chooses them
-   bit grant_pairs_on = 0;
-   bit grant_pair [8][UPLINKS][RACKS];
-@@ -78,6 +81,7 @@
-   initial begin
-     for (int u = 0; u < uplinks; u++) begin
-       silent[u] = 0;
-+      blind[u] = 0;
-       offer_banks[u] = 8;
-       skew[u] = 0;
-       ready_mode[u] = 0;
-@@ -138,6 +142,8 @@
-     promised[u] = 0;
-     budget[u] = 0.0;
-     relay_wait[u] = 0;
-+    if (blind[u] && neighbor(u, modulo(s + 1, D), rack) != rack)
-+      relay_todo[u].push_back(neighbor(u, modulo(s + 1, D), rack));
+--- a/tb/rss_tb_pkg.sv
++++ b/tb/rss_tb_pkg.sv
+@@ -28,6 +28,7 @@
+   localparam logic [11:0] ADDR_IRQ_ENABLE = 12'h10C;
+   localparam logic [11:0] ADDR_IRQ_STATUS = 12'h110;
+   localparam logic [11:0] ADDR_SLOT = 12'h114;
++  localparam logic [11:0] ADDR_UPLINK_OFF = 12'h118;
+   localparam logic [11:0] ADDR_CNT_RELAY_DROP = 12'h120;
+   localparam logic [11:0] ADDR_CNT_DEST = 12'h124;
+   localparam logic [11:0] ADDR_CNT_CONTROL = 12'h128;
+@@ -59,6 +60,14 @@
+     return 0;
    endfunction
  
-   // a rack sends its relay queue for d out when it meets d
-@@ -211,9 +217,9 @@
-       promised[u] += avail;
-       return 1;
-     end
--    if (deliver_on && dut_credit[u][s] > 0 && budget[u] >= 1.0) begin
-+    if (deliver_on && (dut_credit[u][s] > 0 || blind[u]) && budget[u] >= 1.0) begin
-       w = desc_word(int'(cfg_rack), s, fresh_desc());
--      dut_credit[u][s]--;
-+      if (dut_credit[u][s] > 0) dut_credit[u][s]--;
-       budget[u] -= 1.0;
-       return 1;
-     end
-diff -ruN a/tb/rss_ref.sv b/tb/rss_ref.sv
++  // the uplink on which rack meets other, once in each cycle of D slots
++  function automatic int meeting_uplink(int rack, int other);
++    for (int s = 0; s < D; s++)
++      for (int u = 0; u < uplinks; u++)
++        if (neighbor(u, s, rack) == other) return u;
++    return -1;
++  endfunction
++
+   // uplink words
+   function automatic logic [47:0] desc_word(int dest, int slot, logic [33:0] desc);
+     logic [47:0] w;
 --- a/tb/rss_ref.sv
 +++ b/tb/rss_ref.sv
 @@ -26,7 +26,11 @@
@@ -109,15 +91,105 @@ diff -ruN a/tb/rss_ref.sv b/tb/rss_ref.sv
    bit started = 0;
  
    // The enqueue port drops descriptors for the rack in force, which a CTRL
-@@ -211,6 +247,7 @@
+@@ -211,11 +247,25 @@
      void'($value$plusargs("trace=%d", trace));
      void'($value$plusargs("trace_dest=%d", trace_dest));
      trace_control = $test$plusargs("trace_control");
+-    worst_latency = 0;
 +    trace_off = $test$plusargs("trace_off");
-     worst_latency = 0;
++    restart();
++  end
++
++  // the model as at time zero, before the first reset of the block
++  function automatic void restart();
++    status.delete();
++    origin.delete();
++    maybe.delete();
      for (int d = 0; d < racks; d++) begin
++      local_q[d] = {};
++      for (int u = 0; u < uplinks; u++) relay_q[d][u] = {};
++      relay_count[d] = 0;
++      local_maybe[d] = 0;
++      relay_maybe[d] = 0;
        last_enq[d] = -1;
-@@ -271,8 +308,16 @@
+       crossed[d] = -1;
+       backlog_start[d] = 0;
++      turn_wait[d] = 0;
+       for (int t = 0; t < HIST; t++) begin
+         local_hist[d][t] = 0;
+         local_low_hist[d][t] = 0;
+@@ -225,8 +275,69 @@
+       for (int t = 0; t < 8; t++) local_upper[d][t] = 0;
+       for (int t = 0; t < 4; t++) local_after[d][t] = 0;
+     end
++    for (int u = 0; u < uplinks; u++) begin
++      dlv_q[u] = {};
++      for (int d = 0; d < racks; d++) credit_use_seen[u][d] = 0;
++    end
++    for (int b = 0; b < banks; b++) offer_first[b] = '0;
++
++    // slot, reset and write tracking
++    in_reset = 0;
++    reset_fall = 0;
++    flush_pending = 0;
++    started = 0;
++    cur_rack = 0;
++    slot_pulse_cycle = 0;
++    slot_begin = 0;
++    connected_count = 0;
++    pending_active = 0;
++    pending_boundary = 0;
++    pending_pulse = 0;
++    pending_slot = 0;
++    pending_rack = 0;
++    pending_serial = 0;
++    slot_off_old = '0;
++    slot_off_new = '0;
++    slot_serial = 0;
++    resolve_at = 0;
++    port_rack = 0;
++    port_rack_next = 0;
++    port_rack_at = -1;
++    recent_dest = '{-1, -1};
++    enq_full_check = 0;
++    enq_full_from = 0;
++    tx_valid_q = '0;
++    tx_ready_q = '0;
++    tx_data_q = '0;
++    dlv_valid_q = '0;
++    dlv_ready_q = '0;
++    dlv_desc_q = '0;
++    dlv_uplink_q = '0;
++
++    // results and test controls
++    total_relay_tx = 0;
++    off_slots = 0;
++    blocked_checks = 0;
++    behind_sent = 0;
++    resolved_slots = 0;
++    off_rx_offer = 0;
++    off_rx_dlv = 0;
++    off_rx_relay = 0;
++    worst_latency = 0;
++    latency_slots = 0;
++    grant_exact_checks = 0;
++    grant_bound_checks = 0;
++    exact_enable = 1;
++    first_slot = 0;
++    latency_with_missing = 0;
++    missing_this_slot = 0;
++    credit_use_check = 0;
++    credit_use_pairs = 0;
++    turn_uplink = -1;
++    turn_worst = 0;
++    turn_sent = 0;
+     clear_all();
+-  end
++  endfunction
+ 
+   function automatic int cap_effective();
+     if (cfg_cap == 0) return 1;
+@@ -271,8 +382,16 @@
      cur_slot = -1;
      self_uplink = -1;
      slot_count = 0;
@@ -134,7 +206,7 @@ diff -ruN a/tb/rss_ref.sv b/tb/rss_ref.sv
        nb[u] = -1;
        lcredit_next[u] = 0;
        promised[u] = 0;
-@@ -526,6 +571,60 @@
+@@ -526,6 +645,60 @@
          end
    endfunction
  
@@ -195,7 +267,7 @@ diff -ruN a/tb/rss_ref.sv b/tb/rss_ref.sv
    function automatic void start_slot();
      int prev_slot = 0;
      bit was_active = 0;
-@@ -548,12 +647,23 @@
+@@ -548,12 +721,23 @@
      slot_begin = cycle;
      self_uplink = -1;
      connected_count = 0;
@@ -223,7 +295,7 @@ diff -ruN a/tb/rss_ref.sv b/tb/rss_ref.sv
      clear_slot_tracking();
      for (int d = 0; d < racks; d++) backlog_start[d] = backlog(d);
  
-@@ -688,6 +798,12 @@
+@@ -688,6 +872,12 @@
          fail($sformatf("uplink %0d: grant %0d for destination %0d above the offer %0d", u, g, d, field(counts, r)));
        if (!present && sure && g != 0)
          fail($sformatf("uplink %0d: grant %0d for destination %0d without an offer", u, g, d));
@@ -236,7 +308,7 @@ diff -ruN a/tb/rss_ref.sv b/tb/rss_ref.sv
      end
      accept_presented[b]++;
      if (accept_presented[b] == connected_count) check_grants(b);
-@@ -727,17 +843,17 @@
+@@ -727,17 +917,17 @@
        left_prev = resv_prev[d] - consumed_prev[d];
        if (left_prev < 0) left_prev = 0;
        free_bound = 16 - (occ_low - relay_maybe[d]) - left_prev;
@@ -257,7 +329,7 @@ diff -ruN a/tb/rss_ref.sv b/tb/rss_ref.sv
          for (int u = 0; u < uplinks; u++) begin
            g = 0;
            if (conn[u]) begin
-@@ -820,8 +936,10 @@
+@@ -820,8 +1010,10 @@
          return;
        end
        relay_count[d]--;
@@ -268,7 +340,7 @@ diff -ruN a/tb/rss_ref.sv b/tb/rss_ref.sv
      if (d == nb[u]) begin
        if (lcredit[u] <= 0) fail($sformatf("uplink %0d: descriptor %h for the neighbor %0d without a link credit", u, value, d));
        lcredit[u]--;
-@@ -878,6 +996,11 @@
+@@ -878,6 +1070,11 @@
        end
        if (!up_tx_valid[u]) continue;
        if ($isunknown(w)) fail($sformatf("uplink %0d: unknown bits in up_tx_data", u));
@@ -280,7 +352,7 @@ diff -ruN a/tb/rss_ref.sv b/tb/rss_ref.sv
        if (!active || !conn[u]) begin
          fail($sformatf("uplink %0d: word %h presented with no connected neighbor", u, w));
          continue;
-@@ -885,7 +1008,10 @@
+@@ -885,7 +1082,10 @@
        if (cycle == slot_begin)
          fail($sformatf("uplink %0d: word presented at the slot boundary cycle", u));
        presented_new = !(tx_valid_q[u] && !tx_ready_q[u]) || cycle == slot_begin;
@@ -292,7 +364,7 @@ diff -ruN a/tb/rss_ref.sv b/tb/rss_ref.sv
        if (!up_tx_ready[u]) continue;
        if (u == trace || (trace_dest >= 0 && w[47:46] == WORD_DESC && int'(w[45:40]) == trace_dest))
          $display("%0d tx %0d %h", cycle, u, w);
-@@ -970,6 +1096,12 @@
+@@ -970,6 +1170,12 @@
        tag = int'(w[45:43]);
        next_slot = modulo(cur_slot + 1, D);
        prev_slot = modulo(cur_slot - 1, D);
@@ -305,7 +377,7 @@ diff -ruN a/tb/rss_ref.sv b/tb/rss_ref.sv
        case (w[47:46])
          WORD_OFFER: begin
            b = int'(w[42:40]);
-@@ -1182,7 +1314,9 @@
+@@ -1182,7 +1388,9 @@
          pending_boundary = cycle + 3;
        end
      end
@@ -315,10 +387,178 @@ diff -ruN a/tb/rss_ref.sv b/tb/rss_ref.sv
      if (active && !missing_done && cycle >= slot_pulse_cycle + 2 + cfg_deadline + MARGIN_AFTER + 8) count_missing();
      if (active && up_tx_ready != 8'hFF) ready_dip = 1;
  
-diff -ruN a/tb/rss_tb.sv b/tb/rss_tb.sv
+--- a/tb/rss_fabric.sv
++++ b/tb/rss_fabric.sv
+@@ -32,6 +32,9 @@
+   real deliver_rate = 1.0 / 7.0;
+   int idle_percent = 0;
+   bit silent [UPLINKS];
++  // a neighbor that has not heard of the fault: deliveries without link
++  // credits and one relay descriptor a slot that nobody granted
++  bit blind [UPLINKS];
+   // grants by slot tag, uplink and destination, where the test chooses them
+   bit grant_pairs_on = 0;
+   bit grant_pair [8][UPLINKS][RACKS];
+@@ -75,16 +78,41 @@
+   bit in_reset = 0;
+   longint reset_fall = 0;
+ 
+-  initial begin
++  initial restart();
++
++  function automatic void restart();
++    offer_mode = 1;
++    grant_mode = 0;
++    neighbor_cap = 2;
++    relay_on = 1;
++    relay_gap = 0;
++    deliver_on = 1;
++    deliver_rate = 1.0 / 7.0;
++    idle_percent = 0;
++    grant_pairs_on = 0;
++    skew_random = 0;
++    ready_percent = 80;
+     for (int u = 0; u < uplinks; u++) begin
+       silent[u] = 0;
++      blind[u] = 0;
+       offer_banks[u] = 8;
+       skew[u] = 0;
+       ready_mode[u] = 0;
++      inject_q[u] = {};
+       presented[u] = 0;
++      word[u] = '0;
+       session_on[u] = 0;
+       session_slot[u] = -1;
++      session_rack[u] = 0;
+       late_start[u] = -1;
++      offers_sent[u] = 0;
++      accept_next[u] = 0;
++      promised[u] = 0;
++      budget[u] = 0.0;
++      relay_wait[u] = 0;
++      relay_todo[u] = {};
++      for (int b = 0; b < banks; b++)
++        for (int t = 0; t < banks; t++) dut_offer[u][b][t] = '0;
+     end
+     clear_words();
+     for (int t = 0; t < 8; t++) clear_pairs(t);
+@@ -92,12 +120,16 @@
+     up_rx_valid = '0;
+     up_rx_data = '0;
+     up_tx_ready = '1;
++    dut_active = 0;
+     boundary_at = -1;
++    boundary_slot = 0;
++    boundary_active = 0;
+     last_pulse = -1;
+-    dut_active = 0;
++    last_pulse_slot = 0;
+     in_reset = 0;
++    reset_fall = 0;
+     clear_racks();
+-  end
++  endfunction
+ 
+   function automatic void clear_words();
+     for (int u = 0; u < uplinks; u++)
+@@ -138,6 +170,8 @@
+     promised[u] = 0;
+     budget[u] = 0.0;
+     relay_wait[u] = 0;
++    if (blind[u] && neighbor(u, modulo(s + 1, D), rack) != rack)
++      relay_todo[u].push_back(neighbor(u, modulo(s + 1, D), rack));
+   endfunction
+ 
+   // a rack sends its relay queue for d out when it meets d
+@@ -211,9 +245,9 @@
+       promised[u] += avail;
+       return 1;
+     end
+-    if (deliver_on && dut_credit[u][s] > 0 && budget[u] >= 1.0) begin
++    if (deliver_on && (dut_credit[u][s] > 0 || blind[u]) && budget[u] >= 1.0) begin
+       w = desc_word(int'(cfg_rack), s, fresh_desc());
+-      dut_credit[u][s]--;
++      if (dut_credit[u][s] > 0) dut_credit[u][s]--;
+       budget[u] -= 1.0;
+       return 1;
+     end
+--- a/tb/rss_bm.sv
++++ b/tb/rss_bm.sv
+@@ -28,7 +28,17 @@
+   longint accepted = 0;
+   longint ready_low_cycles = 0;
+ 
+-  initial begin
++  initial restart();
++
++  function automatic void restart();
++    mode = 0;
++    percent = 100;
++    obey = 1;
++    bad_percent = 0;
++    bank = -1;
++    dest_q = {};
++    ready_mode = 0;
++    ready_percent = 70;
+     enq_valid = 0;
+     holding = 0;
+     enq_dest = '0;
+@@ -36,7 +46,7 @@
+     dlv_ready = 2'b11;
+     accepted = 0;
+     ready_low_cycles = 0;
+-  end
++  endfunction
+ 
+   // a bad destination has no flag, and reading one past the vector gives an unknown bit
+   function automatic bit flagged(int d);
 --- a/tb/rss_tb.sv
 +++ b/tb/rss_tb.sv
-@@ -119,6 +119,14 @@
+@@ -16,14 +16,40 @@
+   logic tick_drive = 0;
+   logic tick_observe = 0;
+ 
++  // between the tests of one run both clocks stop low and start again
++  // together, so that each test sees the same clock phases as alone
++  bit clocks_held = 0;
++  bit clk_parked = 0;
++  bit hclk_parked = 0;
++
+   initial begin
+     void'($value$plusargs("period_ns=%f", clk_period));
+-    forever #(clk_period / 2.0) clk = ~clk;
++    forever begin
++      clk_parked = 0;
++      forever begin
++        #(clk_period / 2.0);
++        if (clocks_held) break;
++        clk = ~clk;
++      end
++      clk = 0;
++      clk_parked = 1;
++      wait (!clocks_held);
++    end
+   end
+ 
+   initial begin
+-    #0.731;
+-    forever #(hclk_period / 2.0) hclk = ~hclk;
++    forever begin
++      hclk_parked = 0;
++      #0.731;
++      forever begin
++        #(hclk_period / 2.0);
++        if (clocks_held) break;
++        hclk = ~hclk;
++      end
++      hclk = 0;
++      hclk_parked = 1;
++      wait (!clocks_held);
++    end
+   end
+ 
+   // inputs change a fifth of a period after the edge and outputs are read before the next one
+@@ -119,6 +145,14 @@
    logic [4:0] cfg_cap;
    logic [7:0] cfg_deadline;
  
@@ -333,7 +573,7 @@ diff -ruN a/tb/rss_tb.sv b/tb/rss_tb.sv
    // slot pulses
    bit pulses_on = 0;
    int slot_period = 64;
-@@ -127,6 +135,7 @@
+@@ -127,6 +161,7 @@
    int next_slot = 3;
    longint last_pulse = -1;
    int pulse_count = 0;
@@ -341,7 +581,7 @@ diff -ruN a/tb/rss_tb.sv b/tb/rss_tb.sv
  
    rss_ref ref_model (
      .tick(tick_observe),
-@@ -152,7 +161,11 @@
+@@ -152,7 +187,11 @@
      .cfg_enable(cfg_enable),
      .cfg_rack(cfg_rack),
      .cfg_cap(cfg_cap),
@@ -354,15 +594,27 @@ diff -ruN a/tb/rss_tb.sv b/tb/rss_tb.sv
    );
  
    rss_fabric fabric (
-@@ -200,6 +213,7 @@
+@@ -194,12 +233,16 @@
+     bench_log::fail(cycle, text);
+   endfunction
+ 
+-  task automatic finish();
+-    int total = 0;
+-    total = bench_log::errors;
++  task automatic test_summary();
      $display("checks: %0d exact and %0d bounded grant checks, %0d slots timed, worst exchange latency %0d",
               ref_model.grant_exact_checks, ref_model.grant_bound_checks, ref_model.latency_slots,
               ref_model.worst_latency);
 +    $display("run ends at cycle %0d, %0.1f ns", cycle, real'(cycle) * clk_period);
++  endtask
++
++  task automatic finish();
++    int total = 0;
++    total = bench_log::errors;
      if (total == 0) $display("BENCH PASS");
      else $display("BENCH FAIL %0d errors", total);
      $finish;
-@@ -226,6 +240,7 @@
+@@ -226,6 +269,7 @@
        slot_pulse = 1;
        slot_id = 3'(next_slot);
        last_pulse = cycle;
@@ -370,7 +622,7 @@ diff -ruN a/tb/rss_tb.sv b/tb/rss_tb.sv
        pulse_count++;
        next_slot = modulo(next_slot + 1, D);
        next_pulse = cycle + slot_period + (period_spread > 0 ? random_below(2 * period_spread + 1) - period_spread : 0);
-@@ -425,6 +440,9 @@
+@@ -425,6 +469,9 @@
      cfg_rack = 0;
      cfg_cap = 2;
      cfg_deadline = 24;
@@ -380,7 +632,7 @@ diff -ruN a/tb/rss_tb.sv b/tb/rss_tb.sv
    endtask
  
    task automatic write_ctrl(int rack, bit enable);
-@@ -443,6 +461,33 @@
+@@ -443,6 +490,33 @@
      cfg_deadline = 8'(deadline);
    endtask
  
@@ -414,7 +666,7 @@ diff -ruN a/tb/rss_tb.sv b/tb/rss_tb.sv
    task automatic power_on();
      rst_n = 0;
      hresetn = 0;
-@@ -487,6 +532,7 @@
+@@ -487,6 +561,7 @@
      for (int u = 0; u < uplinks; u++) begin
        fabric.ready_mode[u] = 0;
        fabric.silent[u] = 0;
@@ -422,7 +674,16 @@ diff -ruN a/tb/rss_tb.sv b/tb/rss_tb.sv
        fabric.offer_banks[u] = 8;
      end
      fabric.grant_pairs_on = 0;
-@@ -1134,7 +1180,7 @@
+@@ -557,7 +632,7 @@
+     drain(12);
+     check_counters();
+     ref_model.final_check();
+-    finish();
++    test_summary();
+   endtask
+ 
+   task automatic full_traffic();
+@@ -1134,7 +1209,7 @@
      logic [31:0] wd [$];
      logic [31:0] rd [$];
      bit er [$];
@@ -431,10 +692,16 @@ diff -ruN a/tb/rss_tb.sv b/tb/rss_tb.sv
      int exact_before = 0;
      bit error = 0;
  
-@@ -1415,6 +1461,372 @@
+@@ -1415,16 +1490,435 @@
      period_spread = 0;
    endtask
  
+-  initial begin
+-    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+-    void'($value$plusargs("seed=%d", seed));
+-    begin
+-      int prints = 0;
+-      if ($value$plusargs("errors=%d", prints)) bench_log::prints = prints;
 +  // UPLINK_OFF register
 +  task automatic expect_uplink_off(logic [7:0] value, string what);
 +    reg_expect(ADDR_UPLINK_OFF, 32'(value), 32'hFFFF_FFFF, what);
@@ -605,6 +872,11 @@ diff -ruN a/tb/rss_tb.sv b/tb/rss_tb.sv
 +  // uplinks out of service in mid-traffic
 +  int near_cover [4] = '{default: 0};
 +
++  // an offset from a pulse with its sign always shown, as in P+1 or P-1
++  function automatic string signed_text(longint value);
++    return $sformatf("%s%0d", value < 0 ? "-" : "+", value < 0 ? -value : value);
++  endfunction
++
 +  function automatic longint nearest_pulse(longint t);
 +    longint best = -1;
 +    foreach (pulse_log[i])
@@ -673,16 +945,17 @@ diff -ruN a/tb/rss_tb.sv b/tb/rss_tb.sv
 +      if (uplink_off_landed >= 0) begin
 +        p = nearest_pulse(uplink_off_landed);
 +        if (uplink_off_landed - p >= -1 && uplink_off_landed - p <= 2) near_cover[int'(uplink_off_landed - p + 1)]++;
-+        $display("write %0d issued at P%0d, landed at P%+0d", i, at - p, uplink_off_landed - p);
++        $display("write %0d issued at P%0d, landed at P%s", i, at - p, signed_text(uplink_off_landed - p));
 +      end
-+      else $display("write %0d issued %0d cycles before a pulse, done at P%+0d", i, lead - i % 8, cycle - nearest_pulse(cycle));
++      else $display("write %0d issued %0d cycles before a pulse, done at P%s", i, lead - i % 8,
++                    signed_text(cycle - nearest_pulse(cycle)));
 +      wait_pulses(1);
 +    end
 +    wait_pulses(1);
 +`ifdef RSS_TB_REGISTER_PROBE
 +    $display("writes landing at P-1, P, P+1, P+2: %0d %0d %0d %0d", near_cover[0], near_cover[1], near_cover[2], near_cover[3]);
 +    foreach (near_cover[i])
-+      if (near_cover[i] == 0) fail($sformatf("no write landed at P%+0d", i - 1));
++      if (near_cover[i] == 0) fail($sformatf("no write landed at P%s", signed_text(i - 1)));
 +`endif
 +    $display("slots sampled during a write: %0d, resolved from the words of the slot", ref_model.resolved_slots);
 +
@@ -801,10 +1074,70 @@ diff -ruN a/tb/rss_tb.sv b/tb/rss_tb.sv
 +    wait_pulses(1);
 +  endtask
 +
-   initial begin
-     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
-     void'($value$plusargs("seed=%d", seed));
-@@ -1437,6 +1849,9 @@
++  // every bench process back to its state at time zero, with the clocks stopped
++  task automatic restart_bench();
++    clocks_held = 1;
++    wait (clk_parked && hclk_parked);
++
++    // let the last tick sequence and AHB check end
++    #(2.0 * clk_period);
++
++    // cycle count and bench controls
++    cycle = 0;
++    tick_tb = 0;
++    tick_drive = 0;
++    tick_observe = 0;
++    watchdog = 20000;
++    ahb_abort = 0;
++    hreset_low = 0;
++
++    // mirror and slot pulses
++    mirror_reset();
++    uplink_off_serial = 0;
++    uplink_off_issued = -1;
++    uplink_off_landed = -1;
++    pulses_on = 0;
++    slot_period = 64;
++    period_spread = 0;
++    next_pulse = -1;
++    next_slot = 3;
++    last_pulse = -1;
++    pulse_count = 0;
++    pulse_log = {};
++    clear_counted();
++
++    // test state
++    stress_on = 0;
++    rx_ready_watch = 0;
++    enq_ready_watch = 0;
++    rx_stall_watch = 0;
++    rx_stall_worst = 0;
++    for (int u = 0; u < uplinks; u++) begin
++      rx_stall[u] = 0;
++      assigned[u] = 0;
++      for (int d = 0; d < racks; d++) planned[u][d] = 0;
+     end
+-    random_seed(seed);
+-    $display("test %s, seed %0d, clk period %0.3f ns", test_name, seed, clk_period);
+-    case (test_name)
++    foreach (near_cover[i]) near_cover[i] = 0;
++`ifdef RSS_TB_REGISTER_PROBE
++    probe_hit = 0;
++`endif
++
++    ref_model.restart();
++    fabric.restart();
++    bm.restart();
++    rss_tb_pkg::serial = 0;
++    clocks_held = 0;
++  endtask
++
++  task automatic run_test(string name);
++    case (name)
+       "workload": test_workload();
+       "slot_boundary": test_slot_boundary();
+       "reservation": test_reservation();
+@@ -1437,12 +1931,48 @@
        "registers": test_registers();
        "errors": test_errors();
        "random": test_random();
@@ -812,31 +1145,46 @@ diff -ruN a/tb/rss_tb.sv b/tb/rss_tb.sv
 +      "uplink_out": test_uplink_out();
 +      "workload_off": test_workload_off();
        default: begin
-         fail($sformatf("unknown test %s", test_name));
+-        fail($sformatf("unknown test %s", test_name));
++        fail($sformatf("unknown test %s", name));
          finish();
-diff -ruN a/tb/rss_tb_pkg.sv b/tb/rss_tb_pkg.sv
---- a/tb/rss_tb_pkg.sv
-+++ b/tb/rss_tb_pkg.sv
-@@ -28,6 +28,7 @@
-   localparam logic [11:0] ADDR_IRQ_ENABLE = 12'h10C;
-   localparam logic [11:0] ADDR_IRQ_STATUS = 12'h110;
-   localparam logic [11:0] ADDR_SLOT = 12'h114;
-+  localparam logic [11:0] ADDR_UPLINK_OFF = 12'h118;
-   localparam logic [11:0] ADDR_CNT_RELAY_DROP = 12'h120;
-   localparam logic [11:0] ADDR_CNT_DEST = 12'h124;
-   localparam logic [11:0] ADDR_CNT_CONTROL = 12'h128;
-@@ -59,6 +60,14 @@
-     return 0;
-   endfunction
- 
-+  // the uplink on which rack meets other, once in each cycle of D slots
-+  function automatic int meeting_uplink(int rack, int other);
-+    for (int s = 0; s < D; s++)
-+      for (int u = 0; u < uplinks; u++)
-+        if (neighbor(u, s, rack) == other) return u;
-+    return -1;
-+  endfunction
+       end
+     endcase
+-    wrap_up();
++  endtask
 +
-   // uplink words
-   function automatic logic [47:0] desc_word(int dest, int slot, logic [33:0] desc);
-     logic [47:0] w;
++  // +test=name or +test=name1,name2: the tests run in turn, each from a full restart
++  initial begin
++    string test_list;
++    string names [$];
++    int first;
++    int errors_before;
++    if (!$value$plusargs("test=%s", test_list)) test_list = "workload";
++    void'($value$plusargs("seed=%d", seed));
++    begin
++      int prints = 0;
++      if ($value$plusargs("errors=%d", prints)) bench_log::prints = prints;
++    end
++
++    first = 0;
++    for (int i = 0; i <= test_list.len(); i++)
++      if (i == test_list.len() || test_list[i] == ",") begin
++        names.push_back(test_list.substr(first, i - 1));
++        first = i + 1;
++      end
++
++    foreach (names[i]) begin
++      if (i > 0) restart_bench();
++      test_name = names[i];
++      errors_before = bench_log::errors;
++      random_seed(seed);
++      $display("test %s, seed %0d, clk period %0.3f ns", test_name, seed, clk_period);
++      run_test(test_name);
++      wrap_up();
++      if (names.size() > 1)
++        $display("test %s ends with %0d errors", test_name, bench_log::errors - errors_before);
++    end
++    finish();
+   end
+ 
+ endmodule

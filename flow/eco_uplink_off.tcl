@@ -42,6 +42,12 @@ proc pin_net {name pin} {
   return $net
 }
 
+# Names of the start netlist keep their brackets escaped; the chain list and
+# the reference netlist write them plain.
+proc plain {name} {
+  return [string map {\\ {}} $name]
+}
+
 proc centre {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -59,7 +65,7 @@ proc distance {a b} {
 }
 
 # new registers, named as in the reference netlist
-set channel [open $build_dir/synth.v]
+set channel [open $build_dir/reference/synth.v]
 set reference [read $channel]
 close $channel
 proc reference_name {pattern} {
@@ -83,7 +89,7 @@ set new_flops {}
 foreach {prefix width} {registers.cfg_uplink_off 8 slot.bank_off 8 slot.row_carry 6} {
   for {set bit 0} {$bit < $width} {incr bit} {
     set name [register_name $prefix $bit]
-    set flop [odb::dbInst_create $block $flop_master $name]
+    set flop [odb::dbInst_create $block $flop_master [string map {[ \\[ ] \\]} $name]]
     set net [odb::dbNet_create $block "eco_[string map {. _} $prefix]_$bit"]
     [$flop findITerm QN] connect $net
     set new_flop($prefix,$bit) $flop
@@ -630,12 +636,23 @@ foreach line $chain_lines {
   }
 }
 
+# scan enable nets, of which each added register takes the one whose driver
+# is nearest
+set enable_nets {}
+foreach inst [$block getInsts] {
+  set iterm [$inst findITerm SE]
+  if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [info exists start_inst([$inst getName])]} {
+    lappend enable_nets [$iterm getNet]
+  }
+}
+set enable_nets [lsort -unique $enable_nets]
+
 set inserted {}
 foreach {unit prefixes} {registers {registers.cfg_uplink_off} slot {slot.bank_off slot.row_carry}} {
   set group {}
   foreach flop $new_flops {
     foreach prefix $prefixes {
-      if {[string match $prefix\\\[* [$flop getName]]} {
+      if {[string match "$prefix\\\[*" [plain [$flop getName]]]} {
         lappend group $flop
       }
     }
@@ -651,7 +668,7 @@ foreach {unit prefixes} {registers {registers.cfg_uplink_off} slot {slot.bank_of
   set root [clock_root [[lindex $group 0] getName]]
   set next "NULL"
   foreach inst [$block getInsts] {
-    set name [$inst getName]
+    set name [plain [$inst getName]]
     if {![string match $unit.* $name] || ![info exists chain_of($name)] || $chain_clock($chain_of($name)) ne "clk"} {
       continue
     }
@@ -668,17 +685,18 @@ foreach {unit prefixes} {registers {registers.cfg_uplink_off} slot {slot.bank_of
   }
   set group [lsort -command left_first $group]
   set scan_in [[$next findITerm SI] getNet]
-  set enable [[$next findITerm SE] getNet]
-  lappend touched $scan_in $enable
+  lappend touched $scan_in
   [$next findITerm SI] disconnect
   foreach flop $group {
     [$flop findITerm SI] connect $scan_in
+    set enable [nearest_net $enable_nets [centre $flop]]
     [$flop findITerm SE] connect $enable
+    lappend touched $enable
     set scan_in [[$flop findITerm QN] getNet]
   }
   [$next findITerm SI] connect $scan_in
-  lappend inserted [$next getName] $group
-  puts "eco: [llength $group] registers enter chain $chain_of([$next getName]) ahead of [$next getName]"
+  lappend inserted [plain [$next getName]] $group
+  puts "eco: [llength $group] registers enter chain $chain_of([plain [$next getName]]) ahead of [plain [$next getName]]"
 }
 
 # electrical repair of the new nets
@@ -710,7 +728,11 @@ foreach net [$block getNets] {
   }
 }
 estimate_parasitics -placement
+# The timer skips the slew of nets held by case analysis, so the scan enable
+# nets are repaired with the case lifted.
+unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 25 -cap_margin 10
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 20 -skip_pin_swap
 repair_timing -hold -hold_margin 20
 foreach net $held_nets {
@@ -766,7 +788,7 @@ foreach line $chain_lines {
     foreach {before group} $inserted {
       if {$name eq $before} {
         foreach flop $group {
-          lappend members($chain) [$flop getName]
+          lappend members($chain) [plain [$flop getName]]
         }
       }
     }

@@ -3,17 +3,21 @@ design = "eco/design.json"
 patience = 3
 
 [files]
-synth = "build/eco/synth.v"
+synth = "build/eco/reference/synth.v"
 def = "build/eco/final.def"
 gds = "build/eco/final.gds"
 
 # Release 1.1 is a functional change made on the routed release 1.0
 # database, which keeps its ports, pins, outline, placement and clock tree.
+# Fill and decap cells are taken out only where the added cells take their
+# sites (build/eco/reports/eco_removed.txt lists each). The frozen check does
+# not count fill and decap as placed cells, and an entry that matches no
+# change fails, so they are not listed here.
 [frozen]
-start = "build/rss/final.odb"
+start = "build/rss/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["FILLER_*", "registers.cfg_uplink_off*", "slot.bank_off*", "slot.row_carry*"]
-reason = "fill and decap cells (all named FILLER_*) are taken out only where the added cells and buffers take their sites, and build/eco/reports/eco_removed.txt lists each; the added registers UPLINK_OFF and its slot-start copies bank_off and row_carry are new sinks on existing leaf buffers of the clock tree"
+except = ["registers.cfg_uplink_off*", "slot.bank_off*", "slot.row_carry*"]
+reason = "the added registers UPLINK_OFF and its slot-start copies bank_off and row_carry are new sinks on existing leaf buffers of the clock tree"
 
 # Targets of the change, fixed before its first run from the change itself:
 # 22 registers, 220 gates of the synthesized change logic, about 160 repair
