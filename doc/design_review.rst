@@ -5,7 +5,11 @@ The plan of the block was reviewed against the requirements before design
 work, in three passes that each looked for one kind of failure: ordinary
 operation, limits and mode changes, and the budgets. A second review of the
 plan added six cases (R2-1 to R2-6), and the review of the routed design
-and its checks before the final sign-off added five (R3-1 to R3-5). Each finding below was worked as a
+and its checks before the final sign-off added five (R3-1 to R3-5). The
+release 1.1 change (``UPLINK_OFF``) went with the requirements to a reviewer
+who had no part in it, who worked mode changes mid-slot, a core reset with
+bits set, the self uplink's bit, every bit set and a toggle every slot through
+the specification, and found R4-1 to R4-10. Its testbench found R4-11. Each finding below was worked as a
 concrete case, and the plan was fixed as shown. Bench runs are named by their
 ``+test=`` argument (see ``tests/README.rst``), and model checks by their
 file in ``model/``.
@@ -206,3 +210,96 @@ register, port and SRAM read budgets.
        without derates against 60 ps.
      - ``make check-routed`` and ``make check-routed-bad`` (fault
        ``clock_skew``)
+
+   * - R4-1
+     - Uplink 3 out of service meets the six racks ``D*b + r`` with
+       ``(b + bank + c) mod 8 = 3``. Their relay queues can drain only
+       through it, yet the grant engine keeps granting relay space for them
+       to every neighbor, so up to 16 descriptors a destination are taken in
+       and stranded for as long as the fault lasts.
+     - major
+     - In each slot that starts with an uplink out of service, the relay
+       space of the destinations that only it meets reads as full. The
+       per-slot registers ``bank_off`` and ``row_carry`` are loaded with
+       ``connected``, and stage 4 of the grant path selects from them.
+     - ``uplink_out`` (no grant for a destination met only through the out
+       uplink; fails on the change without the fix), ``workload_off``
+   * - R4-2
+     - A ``UPLINK_OFF`` write that lands in cycle ``P+1`` of a slot start is
+       not defined to apply from that slot or the next, so a test cannot
+       decide which words are allowed.
+     - minor
+     - The register is loaded into the slot-start registers at the end of
+       ``P+1``: a write that reaches it by ``P`` applies from the new slot.
+       The interface's table of requests that meet says so.
+     - ``uplink_out`` (writes landing at ``P-1`` to ``P+2``; the exact cycle
+       is checked only with the bench's optional internal probe)
+   * - R4-3
+     - The neighbor on an out-of-service uplink is not covered: it still
+       waits for this rack's offer words until its ``DEADLINE``, counts them
+       missing, and its exchange in that slot can exceed 12 cycles.
+     - minor
+     - The specification states these effects at the far end. They are the
+       neighbor's, and the block's own latency counts only connected uplinks.
+     - ``uplink_out`` with the neighbor still sending and silent
+   * - R4-4
+     - The relay drain figure of 656 a cycle of slots is wrong for the uplink
+       that is the self uplink in the rack's own slot, which loses only
+       ``D - 1`` meetings.
+     - minor
+     - Both figures are given, 656 (1.71 a cycle) and 672 (1.75 a cycle).
+     - derivation in the specification; ``workload_off`` measures uplink 3
+   * - R4-5
+     - The specification derives the one-uplink-out rates but gives no
+       measured figures, so the claim that they stay above one is not
+       shown.
+     - minor
+     - The Throughput section gives ``workload`` and ``workload_off``
+       figures side by side.
+     - ``workload_off`` (relay enqueue 1.394, dequeue 2.010, latency 10)
+   * - R4-6
+     - After a core reset ``UPLINK_OFF`` is zero, so an enable written right
+       after the reset puts a failed uplink back in service for at least one
+       slot.
+     - minor
+     - Software writes ``UPLINK_OFF`` after each core reset and before the
+       enable; the interface and the specification say so.
+     - ``uplink_off_register`` (clear on core reset), ``uplink_out`` (core
+       reset with bits set)
+   * - R4-7
+     - With an uplink out of service the exchange latency of 12 cycles is
+       not defined for that uplink, which sends no accept word.
+     - note
+     - The latency is counted over connected uplinks only.
+     - ``workload_off``
+   * - R4-8
+     - The interface's slot timing says every uplink but the self uplink
+       sends offer words, which an out-of-service uplink does not.
+     - minor
+     - The text names the out-of-service uplink beside the self uplink.
+     - ``uplink_out`` (no word on ``up_tx`` of the out uplink)
+   * - R4-9
+     - On an uplink that sends nothing for a slot, the count of link credits
+       promised to the neighbor could be expected to go below zero when it
+       is decremented.
+     - note
+     - The count stops at zero, as the RTL already does; the specification
+       states it.
+     - ``uplink_out`` (uplink returned in mid-traffic, every descriptor
+       leaves once)
+   * - R4-10
+     - The draft said that reserving grants only for connected uplinks keeps
+       relay space from being held for words that are never sent. That holds
+       for accept words but not for the relay queues behind the uplink
+       (R4-1).
+     - note
+     - The sentence is replaced by the rule of R4-1.
+     - as R4-1
+   * - R4-11
+     - The bus slave's core map passes words 0 to 5 and 8 to 13 of the
+       0x100 page, so a write to ``UPLINK_OFF`` (0x118, word 6) is answered
+       OKAY by the slave and dropped, and a read returns zero.
+     - serious
+     - The core map takes words 0 to 6. The change adds the decode to the
+       bus slave's next-state logic.
+     - ``uplink_off_register``; sign-off ``equiv`` of the release 1.1 layout

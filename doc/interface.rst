@@ -150,7 +150,9 @@ begins at the uplink ports in cycle ``P+3``. Transfers on ``up_rx`` and
 ``up_tx`` up to ``P+2`` belong to the old slot and the old neighbor, from
 ``P+3`` on to the new ones. In slot ``s`` uplink ``u`` is connected to
 ``(D*u + s - R) mod RACKS``. The self uplink (the one connected to ``R``)
-sends nothing for the slot.
+sends nothing for the slot, and neither does an uplink that is out of
+service (``UPLINK_OFF``, release 1.1). The other uplinks are the connected
+ones.
 
 In each slot each connected uplink sends, in this order of priority:
 
@@ -312,6 +314,12 @@ the clock crossing, so their accesses take several ``hclk`` cycles with
      - RO
      - 0
      - [2:0] slot number, [6:4] shift ``k``, [8] slot active, [12] self uplink valid, [18:16] self uplink
+   * - 0x118
+     - ``UPLINK_OFF``
+     - clk
+     - RW
+     - 0
+     - [7:0] uplink ``u`` out of service from the next slot start, one bit per uplink (release 1.1)
    * - 0x120
      - ``CNT_RELAY_DROP``
      - clk
@@ -359,6 +367,15 @@ through a two-flop synchroniser and a register on ``hclk``.
 enable stops slot processing at once: the current slot ends at the next
 ``slot_pulse`` and no new one starts.
 
+``UPLINK_OFF`` is new in release 1.1, and reads as zero in release 1.0. Its
+changes take effect at the next slot start, as ``CTRL`` changes do. An uplink
+out of service sends no word on ``up_tx`` from ``P+3`` of that slot until
+the first slot start after its bit is cleared, and takes every word offered
+on ``up_rx`` as in any other slot. A core reset clears the register, so
+software writes it again before it sets the enable. The specification gives
+what the block does with received words and with the racks that the uplink
+would meet.
+
 Requests that meet
 ------------------
 
@@ -389,5 +406,10 @@ Requests that meet
    * - ``hresetn`` during a core register write
      - the write completes in the core with its original address and data, or
        does not happen; no other register changes
+   * - ``UPLINK_OFF`` write that reaches the register near a slot start
+       ``P`` (release 1.1)
+     - in cycle ``P`` or earlier it applies from the new slot, in ``P+1`` or
+       later from the slot after; the uplink's state never changes inside a
+       slot
    * - Read-clear of a counter in a cycle in which it counts
      - the read returns the old value, the counter keeps that cycle's count

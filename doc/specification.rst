@@ -253,6 +253,95 @@ Timing assumptions
    block an acceptance at ``up_tx`` reaches its bank within four cycles, which
    the rewind at ``slot_start + 4`` relies on.
 
+Uplinks out of service
+----------------------
+
+Release 1.1 adds ``UPLINK_OFF``, one bit per uplink, so that software can take
+a failed uplink (a dead rotor port or link) out of service without stopping
+the plane. The register is read at each slot start together with ``CTRL``,
+through the same slot-start registers that hold the connected uplinks, so a
+write changes nothing in the current slot. The slot-start registers are
+loaded at the end of cycle ``P+1``, so a write that reaches ``UPLINK_OFF`` in
+cycle ``P`` or earlier takes effect in the new slot, and a later one at the
+next slot start. Writes cross the clock crossing, whose delay is not seen at
+the ports, so software that must know the first affected slot waits for one
+slot after the write completes on the bus.
+
+An uplink whose bit was set at the slot start is not connected for that whole
+slot, exactly as the self uplink is idle. It sends no word of any type, the
+grant engine neither waits for its offer words nor counts them missing, its
+grants are zero, and the dequeue network starts no read for it. With the bit
+set, ``up_tx_valid`` of the uplink is low from ``P+3``, the first cycle of the
+new slot at the port, until the first slot start after the bit is cleared.
+Its first word after that is an offer word, from ``P'+4`` of that slot on. The
+exchange latency is counted over the connected uplinks only.
+
+Words received on an out-of-service uplink are handled as on the self uplink.
+The neighbor may not know of the fault, and its descriptors are already
+counted as sent, so nothing that it sends is refused:
+
+- Offer words are kept but unused.
+- Relay descriptors are stored in their relay queue, consuming a reservation
+  where one is left, and are dropped and counted only when the queue is full.
+- Deliveries go to the uplink's delivery FIFO. No link-credit word is sent on
+  the uplink, so a neighbor that keeps the credit rule sends none, and one
+  that does not is stopped by ``up_rx_ready`` while the FIFO is full.
+- Accept and link-credit words set the uplink's credits as usual. The
+  credits are never used, because nothing is sent, and lapse at the next slot
+  start. The count of link credits promised to the neighbor never goes below
+  zero, so a slot in which the uplink sends nothing leaves no debt.
+
+A neighbor that is still alive sees this rack as silent. It waits for the
+missing offer words until its ``DEADLINE`` and counts them missing, so its own
+exchange in that slot can take longer than 12 cycles, and it grants this rack
+nothing and sends it no relay descriptors.
+
+Descriptors in flight at the boundary follow the slot boundary rule. Words
+accepted at ``up_tx`` up to ``P+2`` belong to the old slot, and every read
+that was not accepted by then is withdrawn and rewound at ``slot_start + 4``,
+so it stays in its queue and leaves once later. Taking an uplink out or
+returning it therefore never loses or repeats a descriptor.
+
+Rack ``D*b + r`` is met on uplink ``(b + bank + c) mod 8`` in the slot whose
+row is ``r``, where this rack is ``R = D*bank + row`` and ``c`` is 1 when
+``r + row`` reaches ``D``. The relay queues of the ``D`` racks that an
+out-of-service uplink meets can therefore drain only through it. In every
+grant of a slot that starts with the uplink out of service, the relay space
+of those ``D`` destinations reads as full (``free`` is zero), so no grant is
+made for them, and neighbors keep that traffic and offer it to other racks.
+Descriptors that were already in those queues, or that arrive on
+reservations made before the bit was set, wait until the uplink returns, at
+most 16 a queue. The per-slot registers ``bank_off`` (the out-of-service bit
+of the uplink that meets each bank without carry) and ``row_carry`` are
+loaded at the slot start with ``connected``, so the grant path only selects
+from registers.
+
+The local queue of the rack that an out-of-service uplink would meet is not
+offered to the other neighbors in that slot. Offer words zero every current
+neighbor's row in all banks, and a per-uplink exception would widen the
+offer snapshot for one slot in ``D``. That rack's local queue is offered in
+the other ``D - 1`` slots of the cycle, and its traffic leaves through relays
+granted then.
+
+Setting the bit of the self uplink changes nothing in the rack's own slot,
+where that uplink is idle anyway, but blocks relay space for the racks that
+the uplink meets in the other slots. With every bit set no uplink is
+connected and nothing is granted, and the block only accepts local enqueue
+until its queues fill. A core reset clears ``UPLINK_OFF``, so software writes
+it again after each core reset, before it sets the enable in ``CTRL``.
+
+With one uplink out of service the block loses the meetings of that uplink
+with other racks in each cycle of ``D`` slots. An uplink that is never the
+self uplink loses ``D``, and the capacity of relay drain falls from
+``16 (RACKS - 1)`` to ``16 (RACKS - 1 - D)`` descriptors per cycle of slots,
+656 instead of 752 at 48 racks, which is 1.71 per clock cycle with 64-cycle
+slots. The uplink that is the self uplink in the rack's own slot loses
+``D - 1``, which leaves 672, or 1.75 per cycle. Both stay above the one relay
+descriptor per cycle that the workload offers. Relay enqueue is carried by at
+most seven granted uplinks instead of eight, and dequeue by seven transmit
+ports. `Throughput`_ gives the sustained workload measured with one uplink
+out of service.
+
 Link credits for deliveries
 ---------------------------
 
@@ -414,6 +503,38 @@ slots:
      - at most 12, worst slot and uplink of the run
    * - ``delivery_per_cycle``
      - reported
+
+The run ``workload_off`` repeats the workload with uplink 3 out of service
+from before the window. Its bounds are the same three rates of at least 1.0
+and a latency of at most 12 cycles, since every rate stays above one by the
+derivation in `Uplinks out of service`_. It also prints
+``relay_drain_per_cycle``. Release 1.1 measured, in bench runs of seed 1 at
+1.176 ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - FIGURE
+     - ``workload``, every uplink in service
+     - ``workload_off``, uplink 3 out of service
+   * - ``local_enqueue_per_cycle``
+     - 1.000
+     - 1.000
+   * - ``relay_enqueue_per_cycle``
+     - 1.542
+     - 1.394
+   * - ``dequeue_per_cycle``
+     - 2.173
+     - 2.010
+   * - ``exchange_latency_cycles``
+     - 10
+     - 10
+   * - ``delivery_per_cycle``
+     - 0.988
+     - 0.861
+   * - ``relay_drain_per_cycle``
+     - not printed
+     - 1.319
 
 Pipeline and latency
 --------------------
