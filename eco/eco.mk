@@ -61,7 +61,7 @@ $(ECO_BUILD)/final.odb: $(ECO_BUILD)/final.stamp
 
 $(ECO_BUILD)/final.def $(ECO_BUILD)/final.v: $(ECO_BUILD)/final.odb
 
-$(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.def flow/gds_merge.py
+$(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.def $(ECO_BUILD)/final.odb flow/gds_merge.py
 	$(PYTHON_EXE) flow/gds_merge.py $(ECO_BUILD)/final.def $@ > $(ECO_BUILD)/logs/gds.log 2>&1 \
 	  || (tail -20 $(ECO_BUILD)/logs/gds.log; exit 1)
 
@@ -91,17 +91,27 @@ $(ECO_VIEW_DIR)/rss.gds: $(ECO_BUILD)/final.gds
 	@mkdir -p $(dir $@)
 	ln -f $< $@ 2>/dev/null || cp $< $@
 
-$(ECO_VIEW_DIR)/rss.v: $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.v
+$(ECO_VIEW_DIR)/rss.v: $(ECO_BUILD)/final.v $(ECO_BUILD)/final.odb
 	@mkdir -p $(dir $@)
 	ln -f $< $@ 2>/dev/null || cp $< $@
 
 eco-views: $(ECO_VIEW_FILES)
 
 # The abstract and the constraints of both modes must equal release 1.0's.
+# Port budgets count from the register whose clock arrival is nearest the
+# mean, and the added clock sinks may make another register of the same
+# arrival the nearest, so that line alone may differ; the means are printed.
+REFERENCE_LINE := ^set outside \[list -clock [a-z]* -reference_pin
 eco-views-compare: $(ECO_VIEW_FILES) $(VIEW_FILES)
 	@status=0; for file in rss.lef rss_func.sdc rss_shift.sdc; do \
 	  if cmp -s $(VIEW_DIR)/$$file $(ECO_VIEW_DIR)/$$file; then echo "pass  $$file equals release 1.0's"; \
+	  elif diff -q -I '$(REFERENCE_LINE)' $(VIEW_DIR)/$$file $(ECO_VIEW_DIR)/$$file > /dev/null; then \
+	    echo "pass  $$file equals release 1.0's but for the reference register of the mean clock arrival:"; \
+	    diff $(VIEW_DIR)/$$file $(ECO_VIEW_DIR)/$$file | grep '^[<>]' | sed 's/^/        /'; \
 	  else echo "FAIL  $$file differs from release 1.0's:"; diff $(VIEW_DIR)/$$file $(ECO_VIEW_DIR)/$$file | head -20; status=1; fi; \
+	done; \
+	for build in $(BUILD) $(ECO_BUILD); do \
+	  grep -h 'mean arrival' $$build/logs/views_func.log | sed "s|^|        $$build: |" || status=1; \
 	done; exit $$status
 
 # project checks of the release 1.1 layout

@@ -536,10 +536,24 @@ proc take_site {inst} {
 # slot unit's gated clock for its slot-start copies. It is placed by that
 # leaf buffer, so that the leaf's wire and slew barely grow, and its data
 # nets get buffers instead.
+# Only leaves that clock registers alone are taken. A leaf that feeds a clock
+# gate is a branch of a deeper tree and arrives early.
 proc leaf_nets {root} {
   set nets {}
   foreach net [$::block getNets] {
-    if {[string match "clknet_leaf_*_$root" [$net getName]]} {
+    if {![string match "clknet_leaf_*_$root" [$net getName]]} {
+      continue
+    }
+    set registers_only 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      if {![string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+        set registers_only 0
+      }
+    }
+    if {$registers_only} {
       lappend nets $net
     }
   }
