@@ -269,6 +269,31 @@ database:
 
 ``make views-check`` compares the slow model with the routed block.
 
+Release 1.1
+-----------
+
+Release 1.1 adds the ``UPLINK_OFF`` register (0x118, ``doc/interface.rst``)
+as an ECO on the routed database of release 1.0. Ports, pins, the outline,
+the placement of every release 1.0 cell (537 fill and decap cells aside)
+and the clock tree are unchanged, so the chip needs no change at the
+block's edge:
+
+- The abstract ``rss.lef`` is the same file.
+- ``rss_func.sdc`` and ``rss_shift.sdc`` differ only in the register named
+  as the reference of the mean clock arrival, whose mean is the same, 320.5
+  ps for ``clk`` and 100.9 against 100.8 ps for ``hclk`` at SS.
+- ``make eco-views`` writes the new GDS, netlist, SPEF and Liberty of the
+  three corners to ``build/eco/views/``, and these replace release 1.0's in
+  the chip's database and flat timing.
+- Chains 3 and 4 grow to 3,614 and 3,619 flops, and ``scan_chains.txt``
+  beside the release 1.1 layout gives their order. Test patterns are made
+  again from the release 1.1 netlist.
+- Software writes ``UPLINK_OFF`` after every core reset, before it sets the
+  enable in ``CTRL``, since the reset clears it.
+
+The figures below are release 1.0's. Release 1.1 keeps them within the
+differences listed in ``runs/eco_uplink_off.rst``.
+
 Figures
 -------
 

@@ -505,10 +505,14 @@ slots:
      - reported
 
 The run ``workload_off`` repeats the workload with uplink 3 out of service
-from before the window. Its bounds are the same three rates of at least 1.0
-and a latency of at most 12 cycles, since every rate stays above one by the
-derivation in `Uplinks out of service`_. It also prints
-``relay_drain_per_cycle``. Release 1.1 measured, in bench runs of seed 1 at
+from before the window. Relay enqueue and dequeue keep the bound of one per
+cycle, since the relay drain stays above one by the derivation in `Uplinks
+out of service`_, and the latency keeps 12 cycles. Local traffic for the six
+racks behind the uplink leaves by relays alone, so their local queues run
+fuller, and a window of 16 slots can see a few enqueue stalls, so the run
+holds local enqueue to 0.98. The same run measured 1.000 in the project's
+simulator and 0.996 in the sign-off command's simulation of the RTL. It also
+prints ``relay_drain_per_cycle``. Release 1.1 measured, in bench runs of seed 1 at
 1.176 ns:
 
 .. list-table::

@@ -135,3 +135,11 @@ eco-checks:
 	  $(MAKE) --no-print-directory eco-reset-x || status=1; \
 	  $(MAKE) --no-print-directory eco-views-compare || status=1; \
 	  exit $$status
+
+# cells that the change added and removed, and where they lie
+ECO_PICTURE ?= runs/rss_eco.png
+.PHONY: eco-picture
+eco-picture: $(ECO_BUILD)/final.def $(BUILD)/final.def flow/eco_cells.py flow/eco_picture.py
+	python3 flow/eco_cells.py $(BUILD)/final.def $(ECO_BUILD)/final.def $(ECO_BUILD)/cells
+	python3 flow/eco_picture.py $(ECO_BUILD)/final.def $(ECO_BUILD)/cells $(ECO_BUILD)/cells/eco.svg
+	magick -font DejaVu-Sans $(ECO_BUILD)/cells/eco.svg -resize 800x -colors 16 -define png:compression-level=9 PNG8:$(ECO_PICTURE)

@@ -1,7 +1,8 @@
 Release 1.0
 ===========
 
-Release 1.0 of ``rss`` is the tag ``v1.0`` on commit ``cd43365``. It is
+Release 1.0 of ``rss`` is commit ``cd43365`` of ``main``; this record was
+added by commit ``8c339b8``. No tag marks it in the repository. It is
 signed off: the ``make signoff`` of a clean checkout of that commit gave
 ``SIGNOFF PASS`` with every own check passing (run ``rss10``), and
 ``signoff run signoff/rss.toml --release`` on the same build gave
