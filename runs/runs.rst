@@ -183,6 +183,60 @@ cell area after the last stage reached, without fill.
      - 0
      - 0 in each draw; 443 of 570 windows checked over all draws
      - 56.6% utilization routed
+   * - rss12d
+     - the GDS of the release 1.0 sources, the same DEF
+     - 292.0 x 185.8
+     - DRC alone, 3 more draws (``--seed 10``, ``62``, ``22``)
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0 in each draw; 476 of 570 windows checked over all draws
+     - 56.6% utilization routed
+   * - eco1
+     - release 1.1, the change on the routed database of ``rss10``
+     - 292.0 x 185.8
+     - sign-off by groups: bench not built, 15 runs, frozen start unread,
+       76 nets without parasitics, 28 scan enable slews over
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - not run
+     - 26,371
+   * - eco2
+     - release 1.1, escaped names and scan enable fixed
+     - 292.0 x 185.8
+     - whole sign-off: mutants' baseline failed (``workload_off`` local
+       enqueue 0.996 against 1.0), stopped by the memory limit
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - not run
+     - 26,371
+   * - eco3
+     - release 1.1, local enqueue bound 0.98 with uplink 3 out
+     - 292.0 x 185.8
+     - whole sign-off, every finished check passed; own check: clock skew
+       109.0 ps; stopped in the timing audits
+     - sign-off slack passed, figure not written
+     - 0
+     - sign-off slack passed
+     - 0
+     - 0 by sign-off in 114 of 570 windows
+     - 26,371
+   * - eco4
+     - release 1.1, registers on leaves that clock registers only
+     - 292.0 x 185.8
+     - GDS, whole sign-off of ``signoff/rss_eco.toml`` writing the record:
+       SIGNOFF PASS; every own check passed
+     - sign-off +41.4
+     - 0
+     - sign-off +14.3
+     - 0
+     - 0 by sign-off in 114 of 570 windows
+     - 26,370.5; 56.7% utilization routed
 
 Records
 -------
@@ -198,6 +252,10 @@ Records
   runs ``rss10`` and ``rss10r``, with
   ``rss8_reports.rst``, the excerpts of the reports.
 - ``views_check.rst``: the slow model against the routed block.
+- ``drc_coverage.rst``: the windows of the release 1.0 GDS that DRC draws
+  have checked (``rss10d``, ``rss12d``).
+- ``eco_uplink_off.rst``: the release 1.1 change on the routed release 1.0
+  database, runs ``eco1`` to ``eco4``.
 - ``release_1.0.rst``: release 1.0 and its sign-off runs.
 
 ``signoff.csv`` is written by sign-off (``make signoff
