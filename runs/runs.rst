@@ -237,6 +237,18 @@ cell area after the last stage reached, without fill.
      - 0
      - 0 by sign-off in 114 of 570 windows
      - 26,370.5; 56.7% utilization routed
+   * - rss11
+     - the release 1.1 commit ``56a2ff4``, from a clean checkout; both
+       releases, the DEFs of ``rss10`` and ``eco4``
+     - 292.0 x 185.8
+     - GDS of both, whole sign-off of both: SIGNOFF PASS, for release 1.1
+       with the release bars; every own check passed
+     - sign-off +41.1 and +41.4
+     - 0
+     - sign-off +14.3 and +14.3
+     - 0
+     - 0 by sign-off in 114 of 570 windows of each
+     - 26,327.5 and 26,370.5
 
 Records
 -------
@@ -256,6 +268,7 @@ Records
   have checked (``rss10d``, ``rss12d``).
 - ``eco_uplink_off.rst``: the release 1.1 change on the routed release 1.0
   database, runs ``eco1`` to ``eco4``.
+- ``release_1.1.rst``: the release 1.1 run ``rss11`` from a clean checkout.
 - ``release_1.0.rst``: release 1.0 and its sign-off runs.
 
 ``signoff.csv`` is written by sign-off (``make signoff
