@@ -120,8 +120,8 @@ Open items
 ----------
 
 - DRC ran on 114 of the die's 570 windows, as sign-off samples them; with
-  12 more draws (runs ``rss10d`` and ``rss12d``, ``runs/drc_coverage.rst``)
-  476 windows are checked and clean, and 94 are unchecked.
+  16 more draws (runs ``rss10d`` and ``rss12d``, ``runs/drc_coverage.rst``)
+  501 windows are checked and clean, and 69 are unchecked.
 - 87 of the 87,749 compare points of the ``rtl`` check rest on random
   simulation rather than a proof.
 - SRAM paths, power and IR drop rest on the SRAM's typical-only views.

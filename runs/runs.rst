@@ -186,12 +186,13 @@ cell area after the last stage reached, without fill.
    * - rss12d
      - the GDS of the release 1.0 sources, the same DEF
      - 292.0 x 185.8
-     - DRC alone, 3 more draws (``--seed 10``, ``62``, ``22``)
+     - DRC alone, 7 more draws (``--seed 10``, ``62``, ``22``, ``31``,
+       ``11``, ``42``, ``48``)
      - not timed
      - not timed
      - not timed
      - 0
-     - 0 in each draw; 476 of 570 windows checked over all draws
+     - 0 in each draw; 501 of 570 windows checked over all draws
      - 56.6% utilization routed
    * - eco1
      - release 1.1, the change on the routed database of ``rss10``
