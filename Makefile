@@ -35,6 +35,7 @@ signoff: $(BUILD)/final.gds views eco-layout eco-views
 	  $(MAKE) check-routed || status=1; \
 	  $(MAKE) scan-shift || status=1; \
 	  $(MAKE) reset-x || status=1; \
+	  $(MAKE) drc-rest || status=1; \
 	  signoff run signoff/rss_eco.toml --out build/signoff/rss_eco -j $(SIGNOFF_JOBS) $(ECO_SIGNOFF_FLAGS) || status=1; \
 	  $(MAKE) eco-checks || status=1; \
 	  exit $$status
@@ -58,6 +59,22 @@ check-routed-bad: tests/routed_break.tcl flow/check_routed.tcl
 	    echo "FAIL  the check passes with $$fault"; exit 1; fi; \
 	  grep "^FAIL  $$item" $$broken/check_routed.log || { echo "FAIL  $$fault not found by its item"; exit 1; }; \
 	done; echo "check-routed fails on each fault"
+
+# DRC of the windows that sign-off's draws do not reach (the 'tool:' row of
+# signoff/pending; runs/drc_coverage.rst). The flow's ASAP7 deck runs on each listed
+# window; rules are judged as in the passing sign-off run whose markers list
+# DRC_JUDGED is. drc-rest-bad plants a 10 nm wide M2 bar, which must fail.
+DRC_LEFT ?= runs/drc_windows_unreached.txt
+DRC_JUDGED ?= build/signoff/rss/drc/violations.txt
+.PHONY: drc-rest drc-rest-bad
+drc-rest: $(BUILD)/final.gds flow/drc_window_deck.py flow/drc_windows.py $(DRC_LEFT)
+	@$(PYTHON_EXE) flow/drc_window_deck.py $(BUILD)/final.gds $(DRC_LEFT) $(DRC_JUDGED) $(BUILD)/checks/drc_rest
+
+drc-rest-bad: $(BUILD)/final.gds flow/drc_window_deck.py flow/drc_windows.py $(DRC_LEFT)
+	@mkdir -p $(BUILD)/checks; if $(PYTHON_EXE) flow/drc_window_deck.py $(BUILD)/final.gds $(DRC_LEFT) $(DRC_JUDGED) $(BUILD)/checks/drc_rest_bad --plant \
+	  > $(BUILD)/checks/drc_rest_bad.log 2>&1; then echo "FAIL  drc-rest passes with a planted M2 bar"; exit 1; fi; \
+	  grep -q '^  judged: M2.W.1 1$$' $(BUILD)/checks/drc_rest_bad.log || { tail -5 $(BUILD)/checks/drc_rest_bad.log; exit 1; }; \
+	  echo "drc-rest fails on the planted M2 bar (M2.W.1)"
 
 .PHONY: eco views picture-routed ci model signoff floorplan pdn scan place stitch dplace cts route final finish picture check clean FORCE
 
