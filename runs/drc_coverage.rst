@@ -1,20 +1,39 @@
 DRC coverage of the release 1.0 GDS
 ===================================
 
-Sign-off's DRC runs the kit's KLayout deck on 114 of the die's 570 windows
+Sign-off's DRC runs the flow's ASAP7 KLayout deck on 114 of the die's 570 windows
 (30 columns by 19 rows of 9.73 x 9.78 um) in each run, and ``--seed N``
 draws another 114. This record counts the windows of the release 1.0 GDS
-that complete, passing draws have checked.
+that complete, passing draws have checked, and gives the own check that
+stands in for the five windows that no draw picks.
 
-The GDS was built on this machine from the release 1.0 sources by ``make
-build/rss/final.gds``. Its DEF has the hash of runs ``rss8`` to ``rss10``
-(``c373c70146325f40``), and the GDS's own SHA-256 begins ``987c13863d1f2d7c``.
+Result: 565 of the 570 windows were checked by 55 complete sign-off draws
+(runs ``rss10d``, ``rss12d`` and ``rss13d``), every one ``PASS``. The
+other five windows were drawn by none of the seeds 0 to 292; ``make
+drc-rest`` ran the flow's ASAP7 deck on them (run ``rss13d``) and found no marker
+that sign-off judges. No window of the release GDS holds a judged marker, so
+release 1.0 stands and there is no release 1.0.1. The five windows stay an
+open item of sign-off, in ``signoff/pending`` as ``rss:drc:windows``.
+
+The GDS
+-------
+
+Each run built the GDS from the release 1.0 sources with ``make
+build/rss/final.gds``, on the machine that ran its draws. The DEF has the
+hash of runs ``rss8`` to ``rss10`` in each (SHA-256 ``c373c70146325f40``).
+The GDS writer stamps the time into the file, so the file's own hash
+differs from build to build: ``987c13863d1f2d7c`` for ``rss10d`` and
+``rss12d``, ``d3d8ef2ddf7f0cd8`` for ``rss13d``. Two writes of the GDS from
+the ``rss13d`` DEF, read and written again without time stamps, gave the
+same bytes (SHA-256 ``8aa392b64a8abd4e``), and ``flow/gds_merge.py`` has not
+changed since release 1.0.
 
 Draws and verdicts
 ------------------
 
 Each draw is ``signoff run signoff/rss.toml --only drc --seed N --out
-build/drc/sN``, with an output folder of its own:
+build/drc/sN -j 3``, with an output folder of its own. "New" counts the
+windows that no earlier row had checked.
 
 .. list-table::
    :header-rows: 1
@@ -56,51 +75,230 @@ build/drc/sN``, with an output folder of its own:
      - ``PASS drc 3 of 3 items passed, 1224 s``
      - 114, 4 new, 501
 
+Run ``rss13d``: 38 draws, three to five at a time, with the seeds chosen as below.
+Each ended ``SIGNOFF PARTIAL rss (not signed off): 1 passed``, with 0
+``drc_violations``; the 15 to 17 rules that sign-off does not judge held 61,635 to
+66,490 markers a draw.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Verdict
+     - Windows new, total
+   * - ``--seed 147``
+     - ``PASS drc 3 of 3 items passed``, 1225 s
+     - 6, 507
+   * - ``--seed 84``
+     - ``PASS drc 3 of 3 items passed``, 1246 s
+     - 4, 511
+   * - ``--seed 102``
+     - ``PASS drc 3 of 3 items passed``, 1248 s
+     - 3, 514
+   * - ``--seed 118``
+     - ``PASS drc 3 of 3 items passed``, 1243 s
+     - 3, 517
+   * - ``--seed 77``
+     - ``PASS drc 3 of 3 items passed``, 1261 s
+     - 2, 519
+   * - ``--seed 81``
+     - ``PASS drc 3 of 3 items passed``, 1272 s
+     - 2, 521
+   * - ``--seed 156``
+     - ``PASS drc 3 of 3 items passed``, 1337 s
+     - 4, 525
+   * - ``--seed 99``
+     - ``PASS drc 3 of 3 items passed``, 1336 s
+     - 2, 527
+   * - ``--seed 104``
+     - ``PASS drc 3 of 3 items passed``, 1341 s
+     - 2, 529
+   * - ``--seed 132``
+     - ``PASS drc 3 of 3 items passed``, 1291 s
+     - 2, 531
+   * - ``--seed 152``
+     - ``PASS drc 3 of 3 items passed``, 1269 s
+     - 2, 533
+   * - ``--seed 153``
+     - ``PASS drc 3 of 3 items passed``, 1263 s
+     - 2, 535
+   * - ``--seed 158``
+     - ``PASS drc 3 of 3 items passed``, 1323 s
+     - 2, 537
+   * - ``--seed 181``
+     - ``PASS drc 3 of 3 items passed``, 1335 s
+     - 2, 539
+   * - ``--seed 252``
+     - ``PASS drc 3 of 3 items passed``, 1355 s
+     - 2, 541
+   * - ``--seed 259``
+     - ``PASS drc 3 of 3 items passed``, 1356 s
+     - 2, 543
+   * - ``--seed 76``
+     - ``PASS drc 3 of 3 items passed``, 1326 s
+     - 1, 544
+   * - ``--seed 82``
+     - ``PASS drc 3 of 3 items passed``, 1398 s
+     - 1, 545
+   * - ``--seed 83``
+     - ``PASS drc 3 of 3 items passed``, 1360 s
+     - 1, 546
+   * - ``--seed 95``
+     - ``PASS drc 3 of 3 items passed``, 1427 s
+     - 1, 547
+   * - ``--seed 101``
+     - ``PASS drc 3 of 3 items passed``, 1432 s
+     - 1, 548
+   * - ``--seed 106``
+     - ``PASS drc 3 of 3 items passed``, 1387 s
+     - 1, 549
+   * - ``--seed 113``
+     - ``PASS drc 3 of 3 items passed``, 1372 s
+     - 1, 550
+   * - ``--seed 166``
+     - ``PASS drc 3 of 3 items passed``, 1373 s
+     - 1, 551
+   * - ``--seed 173``
+     - ``PASS drc 3 of 3 items passed``, 1370 s
+     - 1, 552
+   * - ``--seed 188``
+     - ``PASS drc 3 of 3 items passed``, 1404 s
+     - 1, 553
+   * - ``--seed 189``
+     - ``PASS drc 3 of 3 items passed``, 1399 s
+     - 1, 554
+   * - ``--seed 216``
+     - ``PASS drc 3 of 3 items passed``, 1373 s
+     - 1, 555
+   * - ``--seed 217``
+     - ``PASS drc 3 of 3 items passed``, 1366 s
+     - 1, 556
+   * - ``--seed 21``
+     - ``PASS drc 3 of 3 items passed``, 1388 s
+     - 1, 557
+   * - ``--seed 220``
+     - ``PASS drc 3 of 3 items passed``, 1384 s
+     - 1, 558
+   * - ``--seed 224``
+     - ``PASS drc 3 of 3 items passed``, 1380 s
+     - 1, 559
+   * - ``--seed 247``
+     - ``PASS drc 3 of 3 items passed``, 1336 s
+     - 1, 560
+   * - ``--seed 249``
+     - ``PASS drc 3 of 3 items passed``, 1376 s
+     - 1, 561
+   * - ``--seed 54``
+     - ``PASS drc 3 of 3 items passed``, 1341 s
+     - 1, 562
+   * - ``--seed 263``
+     - ``PASS drc 3 of 3 items passed``, 1326 s
+     - 1, 563
+   * - ``--seed 264``
+     - ``PASS drc 3 of 3 items passed``, 1354 s
+     - 1, 564
+   * - ``--seed 269``
+     - ``PASS drc 3 of 3 items passed``, 1223 s
+     - 1, 565
+
+Counting
+--------
+
 ``flow/drc_windows.py`` places each window by the clipped cell shapes of
-its GDS in the draw's ``drc/`` folder. The windows of ``rss10d``, whose
-folders are gone, are listed in ``runs/drc_windows_rss10d.txt``: the script
-wrote it from reruns of the same ten draws on this GDS, each stopped once its
-window files were written, and it holds the 443 windows that ``rss10d``
-counted. The count is:
+its GDS in the draw's ``drc/`` folder. The lists ``runs/drc_windows_rss10d.txt``,
+``runs/drc_windows_rss12d.txt`` and ``runs/drc_windows_rss13d.txt`` hold the
+windows of each run, written by the script with ``--write``. Those of
+``rss13d`` come from its draws' own folders. The folders of ``rss10d`` and
+``rss12d`` are gone, so their lists come from reruns of the same draws on
+the same GDS, each stopped once its window files were written
+(``flow/drc_probe.sh``); the 38 draws of ``rss13d`` show that such a rerun
+picks the same windows as the complete draw, in all 38. The count of the
+three lists:
 
 ::
 
   runs/drc_windows_rss10d.txt: 443 listed, 443 windows, 443 new, 443 so far
-  build/drc/s10: 114 files, 114 windows, 8 new, 451 so far
-  build/drc/s62: 114 files, 114 windows, 14 new, 465 so far
-  build/drc/s22: 114 files, 114 windows, 11 new, 476 so far
-  build/drc/s31: 114 files, 114 windows, 9 new, 485 so far
-  build/drc/s11: 114 files, 114 windows, 6 new, 491 so far
-  build/drc/s42: 114 files, 114 windows, 6 new, 497 so far
-  build/drc/s48: 114 files, 114 windows, 4 new, 501 so far
+  runs/drc_windows_rss12d.txt: 411 listed, 411 windows, 58 new, 501 so far
+  runs/drc_windows_rss13d.txt: 553 listed, 553 windows, 64 new, 565 so far
   die 292.032 x 185.760 um: 30 x 19 = 570 windows
-  checked 501 of 570
+  checked 565 of 570
+  not checked: 28,3 29,5 2,10 29,11 2,15
 
-No draw found a marker, so release 1.0 stands, and 69 windows are not yet
-checked (column,row from the south-west corner):
+``runs/drc_windows_unreached.txt`` (written with ``--left``) lists those
+five windows (column,row from the south-west corner).
+
+Choosing the seeds
+------------------
+
+A draw writes its 114 window files within four minutes of its start, long
+before the deck has run on them. ``flow/drc_probe.sh`` starts a draw, waits
+for those files, stops the run and records the windows; a stopped run judges
+nothing. Every seed from 10 to 292 was probed so on the ``rss13d`` GDS
+(``runs/drc_probes.txt``, 283 seeds); seeds 0 to 9 are ``rss10d``'s complete
+draws. ``flow/drc_seeds.py`` then chose, greedily, the probed seeds whose
+draws add the most unchecked windows, and those were run to the end. Most
+add one window each.
+
+Sign-off's draw favours windows that hold more signal wires (its help says
+only that ``--seed`` draws others). Over the 283 probed seeds a window came
+up 56.6 times on average, but 16 windows once, 15 twice, 19 three times, and
+five never:
+
+- 28,3, 29,5 and 29,11 on the east edge of the die, and 2,15 on its west
+  edge;
+- 2,10, near the west edge, 7.5 of its 9.7 um width over the SRAM of queue 0
+  (placed at x 21.654 to 30.584 um, y 75.6 to 117.6 um).
+
+The five windows: the own check
+-------------------------------
+
+The draws do not reach these windows at a cost that a seed search can plan:
+none of the 293 seeds 0 to 292 picked any of them. This is recorded in
+``signoff/pending`` as a ``tool:`` row (``rss:drc:windows``; sign-off prints
+it as a note whenever it runs ``drc`` of ``signoff/rss.toml``, as in the
+last 16 draws of ``rss13d``), and
+``flow/drc_window_deck.py`` (``make drc-rest``, part of ``make signoff``)
+stands in for those windows alone:
+
+- It writes each window, grown by 1 um, with every shape that touches it
+  whole, and the tap cells within 31 um (the latch-up rule's 30 um), into a
+  GDS of its own, draws the SRAM's LEF pins as metal since the SRAM has no
+  layout, and runs the flow's ASAP7 deck (``asap7.lydrc``) on it unchanged.
+- A marker counts if it touches the window. Rules that sign-off's passing
+  draw on the same GDS lists in its ``violations.txt`` are the ones it does
+  not judge, and are listed apart; markers on the SRAM's pin layer inside the
+  box of one SRAM's pins are its abstract's own. Any other marker fails, and
+  so does a deck run without a report or with fewer than 100 rules.
+
+Run ``rss13d``, ``make drc-rest DRC_JUDGED=build/drc/s147/drc/violations.txt``
+(in ``make signoff`` the sign-off run's own list is read):
 
 ::
 
-  0,0 8,0 29,0 29,1 28,2 29,2 28,3 29,3 28,4 29,4 28,5 29,5 28,6 29,6 28,7
-  29,7 12,8 17,8 27,8 28,8 29,8 14,9 17,9 24,9 27,9 28,9 1,10 2,10 5,10
-  12,10 27,10 29,10 0,11 1,11 2,11 4,11 29,11 2,12 3,12 29,12 2,13 28,13
-  29,13 0,14 1,14 0,15 1,15 2,15 29,15 0,16 1,16 3,16 29,16 0,17 1,17 2,17
-  3,17 28,17 0,18 2,18 3,18 4,18 5,18 6,18 7,18 8,18 27,18 28,18 29,18
+  window 2,10: zone 18.47 96.77 30.20 108.55 um, 258 rules run, 228 markers in the zone, 0 judged in the windows
+    not judged by sign-off: M8.W.2 36, V2.M3.AUX.2 36, V4.M5.AUX.2 16, V5.M6.AUX.2 27, V6.M7.AUX.2 16, V7.M8.AUX.2 68
+  window 2,15: zone 18.47 145.65 30.20 157.43 um, 258 rules run, 616 markers in the zone, 0 judged in the windows
+    not judged by sign-off: M8.W.2 108, V2.M3.AUX.2 108, V5.M6.AUX.2 54, V7.M8.AUX.2 108
+  window 28,3: zone 271.56 28.33 283.30 40.11 um, 258 rules run, 618 markers in the zone, 0 judged in the windows
+    not judged by sign-off: M8.W.2 108, V2.M3.AUX.2 108, V5.M6.AUX.2 54, V7.M8.AUX.2 108
+  window 29,5: zone 281.30 47.88 293.03 59.66 um, 258 rules run, 619 markers in the zone, 0 judged in the windows
+    not judged by sign-off: M8.W.2 109, V2.M3.AUX.2 108, V5.M6.AUX.2 55, V7.M8.AUX.2 110
+  window 29,11: zone 281.30 106.55 293.03 118.32 um, 258 rules run, 462 markers in the zone, 0 judged in the windows
+    not judged by sign-off: M8.W.2 108, V2.M3.AUX.2 108, V5.M6.AUX.2 54, V7.M8.AUX.2 108
+  5 windows: 0 judged markers
 
-Why the draws do not reach every window
----------------------------------------
+How far it can be trusted:
 
-A draw writes its 114 window files within three minutes of its start, long
-before the deck has run on them. Reruns of 78 draws (the default, ``--seed
-1`` to ``72`` but 10, and 201 to 206), each stopped once its files were
-written, gave the windows that each seed picks. They are not picked
-evenly: over the 78 draws a window was picked 15.6 times on average, but 20
-windows once, 13 twice, and 37 never. Most of those 37 lie on the die's
-outer columns and rows; sign-off's help does not say what sets a window's
-chance. Seeds 62, 22, 31, 11, 42 and 48 were chosen from these reruns as the ones that add
-the most unchecked windows. Only complete runs
-count as checked; the stopped reruns judged nothing.
-
-A complete draw takes 20 to 25 minutes on three jobs, and covering the 69 windows
-takes at least the 37 rare windows' draws, which none of 78 seeds picked.
-The draws go on, in seed order of the windows they add.
+- ``make drc-rest-bad`` plants a 10 nm wide M2 bar in the first window; the
+  check then fails with ``judged: M2.W.1 1``, as it must.
+- On five windows that sign-off's draw ``--seed 147`` checked (0,4, 15,18
+  and 29,13 on the die's edges, 4,10 over an SRAM, 14,9 in the middle), it
+  found no judged marker, and the same markers by rule and count as the
+  lines of that draw's ``violations.txt`` whose boxes touch each window
+  (counted in run ``rss13d``), except 15
+  ``M4.S.3`` markers in 4,10 inside the SRAM's pin box, which sign-off leaves
+  out as the abstract's own and this check lists among the rules that are
+  not judged.
+- It is not sign-off: only ``SIGNOFF PASS`` signs the block off, and these
+  five windows stay open under the ``tool:`` row. The deck runs in its own
+  hierarchical mode with its own thread count here, not flat as in sign-off.

@@ -119,9 +119,15 @@ checkout of the release commit, in ``build/rss/views/``:
 Open items
 ----------
 
-- DRC ran on 114 of the die's 570 windows, as sign-off samples them; with
-  16 more draws (runs ``rss10d`` and ``rss12d``, ``runs/drc_coverage.rst``)
-  501 windows are checked and clean, and 69 are unchecked.
+- DRC ran on 114 of the die's 570 windows, as sign-off samples them. With
+  54 more draws of the release GDS (runs ``rss10d``, ``rss12d`` and
+  ``rss13d``, ``runs/drc_coverage.rst``), all passing, 565 windows are
+  checked by sign-off and clean. The other five were picked by none of the
+  seeds 0 to 292; they stay open in ``signoff/pending`` as a ``tool:`` row,
+  and the flow's ASAP7 deck run on them by the own check ``make drc-rest`` found no
+  marker that sign-off judges. Every window of the release GDS has so been
+  checked once, 565 of them by sign-off. No marker was found, so there is no
+  release 1.0.1.
 - 87 of the 87,749 compare points of the ``rtl`` check rest on random
   simulation rather than a proof.
 - SRAM paths, power and IR drop rest on the SRAM's typical-only views.

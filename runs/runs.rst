@@ -194,6 +194,18 @@ cell area after the last stage reached, without fill.
      - 0
      - 0 in each draw; 501 of 570 windows checked over all draws
      - 56.6% utilization routed
+   * - rss13d
+     - the GDS of the release 1.0 sources, the same DEF, on another machine
+     - 292.0 x 185.8
+     - DRC alone, 38 more draws (seeds chosen by probing 10 to 292), and
+       the flow's ASAP7 deck on the 5 windows that no seed picks (``make drc-rest``)
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0 in each draw; 565 of 570 windows checked by sign-off over all
+       draws; 0 judged markers in the other 5 by the own check
+     - 56.6% utilization routed
    * - eco1
      - release 1.1, the change on the routed database of ``rss10``
      - 292.0 x 185.8
@@ -266,7 +278,9 @@ Records
   ``rss8_reports.rst``, the excerpts of the reports.
 - ``views_check.rst``: the slow model against the routed block.
 - ``drc_coverage.rst``: the windows of the release 1.0 GDS that DRC draws
-  have checked (``rss10d``, ``rss12d``).
+  have checked (``rss10d``, ``rss12d``, ``rss13d``), and the own check of
+  the five windows that no draw picks; ``drc_windows_*.txt`` and
+  ``drc_probes.txt`` are its window lists.
 - ``eco_uplink_off.rst``: the release 1.1 change on the routed release 1.0
   database, runs ``eco1`` to ``eco4``.
 - ``release_1.1.rst``: the release 1.1 run ``rss11`` from a clean checkout.
