@@ -2,6 +2,8 @@
 CHECKS_DIR ?= $(BUILD)/checks
 CHECK_TIMEOUT ?= 900
 CHECK_OPTIONS = --timescale 1ns/1ps --threads $(TOOL_THREADS)
+SCAN_TB ?= sim/scan_shift_tb.sv
+RESET_TB ?= sim/reset_x_tb.sv
 
 .PHONY: scan-shift scan-shift-bad scan-shift-bad-swap scan-shift-bad-gate reset-x reset-x-bad
 
@@ -22,7 +24,7 @@ define scan_shift
 mkdir -p $(2) && python3 flow/scan_bench.py $(1) $(SCAN_CHAINS) $(2) || exit 1; \
 start=$$(date +%s); \
 timeout $(CHECK_TIMEOUT) poppy sim --top scan_shift_tb $(CHECK_OPTIONS) --cache $(2)/cache -nospecify +incdir+$(2) \
-  $(2)/netlist.v $(SIM_DIR)/cells.v $(MACRO_MODELS) $(CELL_MODELS) sim/scan_shift_tb.sv > $(2)/shift.log 2>&1; \
+  $(2)/netlist.v $(SIM_DIR)/cells.v $(MACRO_MODELS) $(CELL_MODELS) $(SCAN_TB) > $(2)/shift.log 2>&1; \
 status=$$?; \
 grep -E '^(chain [0-9]+ |SCAN SHIFT|ERROR)' $(2)/shift.log; \
 echo "scan shift: simulator exit $$status after $$(($$(date +%s) - start)) s"
@@ -37,19 +39,19 @@ test $$status -ne 0 && grep -q "SCAN SHIFT FAIL: $$(echo $$expected | wc -w) of"
 for chain in $$expected; do grep -q '^chain '$$chain' .*: FAIL$$' $(1)/shift.log || exit 1; done
 endef
 
-scan-shift: $(SIM_DIR)/cells.v flow/scan_bench.py sim/scan_shift_tb.sv
+scan-shift: $(SIM_DIR)/cells.v flow/scan_bench.py $(SCAN_TB)
 	@$(call scan_shift,$(SCAN_NETLIST),$(SCAN_DIR)); \
 	  test $$status -eq 0 && grep -q '^SCAN SHIFT PASS' $(SCAN_DIR)/shift.log
 
 scan-shift-bad: scan-shift-bad-swap scan-shift-bad-gate
 
-scan-shift-bad-swap: $(SIM_DIR)/cells.v flow/scan_bench.py sim/scan_shift_tb.sv tests/scan_break.py
+scan-shift-bad-swap: $(SIM_DIR)/cells.v flow/scan_bench.py $(SCAN_TB) tests/scan_break.py
 	@python3 tests/scan_break.py $(SCAN_NETLIST) $(SCAN_CHAINS) $(SCAN_BAD_DIR)/final.v \
 	  --chain $(SCAN_BREAK_CHAIN) $(SCAN_BREAK) --expect $(SCAN_BAD_DIR)/expected.txt
 	@$(call scan_shift_broken,$(SCAN_BAD_DIR)); \
 	  echo "scan shift: broken chain $(SCAN_BREAK_CHAIN) found"
 
-scan-shift-bad-gate: $(SIM_DIR)/cells.v flow/scan_bench.py sim/scan_shift_tb.sv tests/scan_break.py
+scan-shift-bad-gate: $(SIM_DIR)/cells.v flow/scan_bench.py $(SCAN_TB) tests/scan_break.py
 	@python3 tests/scan_break.py $(SCAN_NETLIST) $(SCAN_CHAINS) $(SCAN_BAD_GATE_DIR)/final.v \
 	  --lose-test-enable '$(SCAN_BREAK_GATE)' --expect $(SCAN_BAD_GATE_DIR)/expected.txt
 	@$(call scan_shift_broken,$(SCAN_BAD_GATE_DIR)); \
@@ -65,20 +67,20 @@ define reset_x
 mkdir -p $(2); \
 start=$$(date +%s); \
 timeout $(CHECK_TIMEOUT) poppy sim --top reset_x_tb $(CHECK_OPTIONS) --cache $(2)/cache \
-  $(1) $(MACRO_MODELS) $(CELL_MODELS) sim/reset_x_tb.sv > $(2)/reset.log 2>&1; \
+  $(1) $(MACRO_MODELS) $(CELL_MODELS) $(RESET_TB) > $(2)/reset.log 2>&1; \
 status=$$?; \
 grep -E '^(output |AHB |RESET X|ERROR)' $(2)/reset.log; \
 echo "reset x: simulator exit $$status after $$(($$(date +%s) - start)) s"
 endef
 
-reset-x: $(RTL_FILES) $(MACRO_MODELS) $(CELL_MODELS) sim/reset_x_tb.sv
+reset-x: $(RTL_FILES) $(MACRO_MODELS) $(CELL_MODELS) $(RESET_TB)
 	@$(call reset_x,$(RTL_FILES),$(RESET_DIR)); \
 	  test $$status -eq 0 && grep -q '^RESET X PASS' $(RESET_DIR)/reset.log
 
 # Each register's reset is removed in a copy of its own, and each copy must fail.
 reset-x-bad: $(addprefix reset-x-bad-,$(RESET_BREAK_REGISTERS))
 
-reset-x-bad-%: $(RTL_FILES) $(MACRO_MODELS) $(CELL_MODELS) sim/reset_x_tb.sv tests/reset_break.py
+reset-x-bad-%: $(RTL_FILES) $(MACRO_MODELS) $(CELL_MODELS) $(RESET_TB) tests/reset_break.py
 	@python3 tests/reset_break.py $(RESET_BAD_DIR)/$*/$(notdir $(RESET_BREAK_FILE)) \
 	  --file $(RESET_BREAK_FILE) --register $*
 	@$(call reset_x,$(patsubst $(RESET_BREAK_FILE),$(RESET_BAD_DIR)/$*/$(notdir $(RESET_BREAK_FILE)),$(RTL_FILES)),$(RESET_BAD_DIR)/$*); \

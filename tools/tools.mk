@@ -4,6 +4,7 @@ FLOW_HOME ?= /opt/orfs/flow
 TOOL_THREADS ?= 4
 
 design_field = $(shell python3 -c 'import json; value = json.load(open("$(DESIGN_JSON)"))$(1); print(" ".join(value) if isinstance(value, list) else value)')
+TOP := $(call design_field,["top"])
 RTL_FILES := $(call design_field,["files"])
 BENCH_TOP := $(call design_field,["bench"]["top"])
 BENCH_FILES := $(call design_field,["bench"]["files"])
@@ -37,7 +38,7 @@ space := $() $()
 
 $(SYNTH_DIR)/ref.v: $(DESIGN_JSON) $(RTL_FILES)
 	mkdir -p $(SYNTH_DIR)/reports
-	gatesyn ref --top rss $(addprefix --lib ,$(SS_LIBS) $(SRAM_LIB)) --remove-port scan_out \
+	gatesyn ref --top $(TOP) $(addprefix --lib ,$(SS_LIBS) $(SRAM_LIB)) --remove-port scan_out \
 	  --threads $(TOOL_THREADS) --findings $(SYNTH_DIR)/reports/ref_findings.txt -o $@ $(RTL_FILES)
 
 .PHONY: equiv
@@ -45,8 +46,8 @@ equiv: $(SYNTH_DIR)/ref.v $(SYNTH_DIR)/synth.v $(EQUIV_NETLIST)
 	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
 	cp $(SYNTH_DIR)/ref.v $(SYNTH_DIR)/ref.v.boxes $(EQUIV_DIR)/in/
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
-	python3 tools/drop_outputs.py $(EQUIV_NETLIST) $(EQUIV_DIR)/in/netlist.v rss scan_out
-	sed -e "s|@LIBERTY@|$(subst $(space),$(comma)$(space),$(strip $(SS_LIBS) $(SRAM_LIB)))|" tools/eqcheck.yaml > $(EQUIV_DIR)/job.yaml
+	python3 tools/drop_outputs.py $(EQUIV_NETLIST) $(EQUIV_DIR)/in/netlist.v $(TOP) scan_out
+	sed -e "s|@TOP@|$(TOP)|" -e "s|@LIBERTY@|$(subst $(space),$(comma)$(space),$(strip $(SS_LIBS) $(SRAM_LIB)))|" tools/eqcheck.yaml > $(EQUIV_DIR)/job.yaml
 	cd $$(realpath $(EQUIV_DIR)) && eqcheck --config job.yaml
 
 # simulation
