@@ -4,6 +4,9 @@ SDC ?= constraints/rss_func.sdc
 OPENROAD ?= openroad
 PYTHON_EXE ?= python3
 PICTURE ?= runs/rss_placed.png
+# The level's name and its own layout settings (outline, pin plan, density).
+LEVEL ?= rss
+LEVEL_SETTINGS ?= flow/rss_settings.tcl
 .DEFAULT_GOAL := dplace
 
 include tools/tools.mk
@@ -13,6 +16,7 @@ include tools/checks.mk
 export RSS_BUILD := $(BUILD)
 export RSS_NETLIST := $(NETLIST)
 export RSS_SDC := $(SDC)
+export RSS_SETTINGS := $(LEVEL_SETTINGS)
 
 ci:
 	bash tests/ci.sh
@@ -81,7 +85,7 @@ drc-rest-bad: $(BUILD)/final.gds flow/drc_window_deck.py flow/drc_windows.py $(D
 # stages
 # Each stage saves a database. Its stamp holds the hash of its inputs, and
 # the stage is redone when that hash changes.
-STAGE_COMMON := flow/common.tcl tools/pnr.mk
+STAGE_COMMON := flow/common.tcl tools/pnr.mk $(LEVEL_SETTINGS)
 floorplan_inputs := $(NETLIST) flow/floorplan.tcl
 pdn_inputs := $(BUILD)/floorplan.odb flow/pdn.tcl
 scan_inputs := $(BUILD)/pdn.odb flow/scan_swap.tcl
@@ -121,7 +125,9 @@ $(BUILD)/final.def $(BUILD)/final.v: $(BUILD)/final.odb
 
 # layout stream
 # The kit's cell layouts are merged over the routed DEF by KLayout.
-$(BUILD)/final.gds: $(BUILD)/final.def flow/gds_merge.py
+# The DEF is written by the final stage, whose database is named too, so that
+# a rebuilt stage always streams again.
+$(BUILD)/final.gds: $(BUILD)/final.def $(BUILD)/final.odb flow/gds_merge.py
 	$(PYTHON_EXE) flow/gds_merge.py $(BUILD)/final.def $@ > $(BUILD)/logs/gds.log 2>&1 || (tail -20 $(BUILD)/logs/gds.log; exit 1)
 
 finish: $(BUILD)/final.gds

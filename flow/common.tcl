@@ -6,6 +6,10 @@ set build_dir [expr {[info exists ::env(RSS_BUILD)] ? $::env(RSS_BUILD) : "build
 set netlist_file [expr {[info exists ::env(RSS_NETLIST)] ? $::env(RSS_NETLIST) : "$build_dir/synth.v"}]
 set sdc_file [expr {[info exists ::env(RSS_SDC)] ? $::env(RSS_SDC) : "constraints/rss_func.sdc"}]
 
+# level
+# Each level's name and layout settings are in a file of its own.
+source [expr {[info exists ::env(RSS_SETTINGS)] ? $::env(RSS_SETTINGS) : "flow/rss_settings.tcl"}]
+
 # kit views
 # Every threshold voltage is loaded, because synthesis mixes them. Timing is
 # at SS, where the grade signs setup.

@@ -2,14 +2,11 @@ source flow/common.tcl
 
 read_views
 read_verilog $netlist_file
-link_design rss
+link_design $level
 
 # outline
-# The core is sized for 56% utilization on the routed design. The cell area is
-# the repaired area after detailed placement, measured on a trial run, plus 9%
-# for the clock tree, the hold buffers at the SRAM pins and in the scan paths,
-# and the repair after the tree.
-set routed_cell_area 26000.0
+# The core is sized for the level's utilization on the routed design, from
+# the routed cell area and aspect of its settings.
 set macro_area 0.0
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
@@ -17,9 +14,6 @@ foreach inst [[ord::get_db_block] getInsts] {
     set macro_area [expr {$macro_area + [$master getWidth] * [$master getHeight] / 1e6}]
   }
 }
-set tap_area 220.0
-set utilization 0.56
-set aspect 1.6
 set core_area [expr {($routed_cell_area + $macro_area + $tap_area) / $utilization}]
 
 set row_height 0.27
@@ -46,7 +40,6 @@ puts [format "floorplan: die %.3f x %.3f um, core %.3f x %.3f um" $die_width $di
 set macro_width [expr {[[[ord::get_db] findMaster fakeram7_256x34] getWidth] / 1000.0}]
 set macro_halo 0.54
 set bank_channel 15.12
-set bank_row_fraction 0.40
 set bank_row_y [expr {$margin + round($bank_row_fraction * $core_height / 2.16) * 2.16}]
 set slice_width [expr {$core_width / 8.0}]
 
