@@ -163,35 +163,35 @@ finish: $(BUILD)/final.gds
 VIEW_CORNERS := slow fast typical
 VIEW_MODES := func shift
 VIEW_DIR := $(BUILD)/views
-VIEW_FILES := $(addprefix $(VIEW_DIR)/rss_,$(addsuffix .lib,$(VIEW_CORNERS)) $(addsuffix .sdc,$(VIEW_MODES))) \
-  $(addprefix $(VIEW_DIR)/,rss.spef rss.lef grade.tcl rss.gds rss.v)
+VIEW_FILES := $(addprefix $(VIEW_DIR)/$(LEVEL)_,$(addsuffix .lib,$(VIEW_CORNERS)) $(addsuffix .sdc,$(VIEW_MODES))) \
+  $(addprefix $(VIEW_DIR)/$(LEVEL),.spef .lef .gds .v) $(VIEW_DIR)/grade.tcl
 
-$(VIEW_DIR)/rss.spef $(VIEW_DIR)/rss.lef &: $(BUILD)/final.odb flow/views.tcl
+$(VIEW_DIR)/$(LEVEL).spef $(VIEW_DIR)/$(LEVEL).lef &: $(BUILD)/final.odb flow/views.tcl
 	@mkdir -p $(BUILD)/logs
 	RSS_VIEW=parasitics $(PNR) flow/views.tcl > $(BUILD)/logs/views_parasitics.log 2>&1 || (tail -20 $(BUILD)/logs/views_parasitics.log; exit 1)
 
-$(VIEW_DIR)/rss_%.sdc: $(VIEW_DIR)/rss.spef flow/grade.tcl constraints/rss_%.sdc
+$(VIEW_DIR)/$(LEVEL)_%.sdc: $(VIEW_DIR)/$(LEVEL).spef flow/grade.tcl constraints/rss_%.sdc
 	RSS_VIEW=$* $(PNR) flow/views.tcl > $(BUILD)/logs/views_$*.log 2>&1 || (tail -20 $(BUILD)/logs/views_$*.log; exit 1)
 
-$(VIEW_DIR)/rss_%.lib: $(VIEW_DIR)/rss_func.sdc $(VIEW_DIR)/grade.tcl
+$(VIEW_DIR)/$(LEVEL)_%.lib: $(VIEW_DIR)/$(LEVEL)_func.sdc $(VIEW_DIR)/grade.tcl
 	RSS_VIEW=$* $(PNR) flow/views.tcl > $(BUILD)/logs/views_$*.log 2>&1 || (tail -20 $(BUILD)/logs/views_$*.log; exit 1)
 
 $(VIEW_DIR)/grade.tcl: flow/grade.tcl
 	@mkdir -p $(dir $@)
 	cp $< $@
 
-$(VIEW_DIR)/rss.gds: $(BUILD)/final.gds
+$(VIEW_DIR)/$(LEVEL).gds: $(BUILD)/final.gds
 	@mkdir -p $(dir $@)
 	ln -f $< $@ 2>/dev/null || cp $< $@
 
-$(VIEW_DIR)/rss.v: $(BUILD)/final.v
+$(VIEW_DIR)/$(LEVEL).v: $(BUILD)/final.v
 	@mkdir -p $(dir $@)
 	ln -f $< $@ 2>/dev/null || cp $< $@
 
 # abstract check
 # Every layer that the block uses must be blocked, and both supplies must
 # have pins on M9, where the chip's straps land.
-ABSTRACT ?= $(VIEW_DIR)/rss.lef
+ABSTRACT ?= $(VIEW_DIR)/$(LEVEL).lef
 define check_abstract
 status=0; test -f $(1) || { echo "FAIL  no abstract $(1)"; exit 1; }; \
   for layer in M1 M2 M3 M4 M5 M6 M7 M8 M9; do \
@@ -206,7 +206,7 @@ check-abstract:
 	@$(call check_abstract,$(ABSTRACT))
 
 views: $(VIEW_FILES)
-	@$(call check_abstract,$(VIEW_DIR)/rss.lef)
+	@$(call check_abstract,$(VIEW_DIR)/$(LEVEL).lef)
 
 # slow model against the routed block at three ports
 .PHONY: views-check

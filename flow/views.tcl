@@ -22,17 +22,18 @@ foreach tag $vt_tags {
 }
 read_liberty $platform_dir/lib/NLDM/fakeram7_256x34.lib
 read_db $build_dir/final.odb
+set level [[ord::get_db_block] getName]
 
 if {$view eq "parasitics"} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $view_dir/rss.spef
+  write_spef $view_dir/$level.spef
 
   # abstract
   # Every layer in use is blocked over the die. The M9 block is then opened
   # along the supply straps, top to bottom, so that the chip's M9 straps can
   # run onto them across the edge, where the pins stop 2.1 um inside.
-  set abstract $view_dir/rss.lef
+  set abstract $view_dir/$level.lef
   write_abstract_lef -bloat_occupied_layers $abstract
   set channel [open $abstract]
   set lines [split [read $channel] "\n"]
@@ -115,7 +116,7 @@ if {$view in {func shift}} {
   close $source_channel
 
   file mkdir $build_dir/sdc
-  set session_sdc $build_dir/sdc/rss_$view.sdc
+  set session_sdc $build_dir/sdc/${level}_$view.sdc
   set session_channel [open $session_sdc w]
   foreach line $source_lines {
     if {[string match "set_driving_cell *" [string trim $line]]} {
@@ -130,7 +131,7 @@ if {$view in {func shift}} {
 
   read_sdc $session_sdc
   set_propagated_clock [all_clocks]
-  read_spef $view_dir/rss.spef
+  read_spef $view_dir/$level.spef
 
   foreach clock [all_clocks] {
     set name [get_name $clock]
@@ -139,7 +140,7 @@ if {$view in {func shift}} {
       $name [mean_clock_arrival $name] $view_tag $reference($name)]
   }
 
-  set view_channel [open $view_dir/rss_$view.sdc w]
+  set view_channel [open $view_dir/${level}_$view.sdc w]
   set propagated 0
   foreach line $source_lines {
     if {[string match "set_driving_cell *" [string trim $line]] || [string match "source /opt/signoff/*" $line]} {
@@ -167,7 +168,7 @@ if {$view in {func shift}} {
   exit
 }
 
-read_sdc $view_dir/rss_func.sdc
-read_spef $view_dir/rss.spef
-report_checks -path_delay min_max -format end -group_path_count 1 > $view_dir/rss_$view.timing.rpt
-write_timing_model -library_name rss_$view $view_dir/rss_$view.lib
+read_sdc $view_dir/${level}_func.sdc
+read_spef $view_dir/$level.spef
+report_checks -path_delay min_max -format end -group_path_count 1 > $view_dir/${level}_$view.timing.rpt
+write_timing_model -library_name ${level}_$view $view_dir/${level}_$view.lib

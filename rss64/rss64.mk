@@ -14,7 +14,7 @@ R64_MAKE = $(MAKE) --no-print-directory BUILD=$(R64_BUILD) DESIGN_JSON=$(R64_JSO
   SCAN_TB=$(R64_SRC)/sim/scan_shift_tb.sv RESET_TB=$(R64_SRC)/sim/reset_x_tb.sv
 
 .PHONY: rss64-source rss64-synth rss64-place rss64-layout rss64-check rss64-flow-checks rss64-equiv \
-  rss64-check-routed rss64-scan-shift rss64-reset-x rss64-checks rss64-signoff
+  rss64-check-routed rss64-scan-shift rss64-reset-x rss64-checks rss64-signoff rss64-views
 
 # patched copy
 # A file is replaced only when its contents change, so that a new date alone
@@ -40,6 +40,10 @@ rss64-place: rss64-synth
 
 rss64-layout: rss64-synth
 	@$(R64_MAKE) $(R64_BUILD)/final.gds $(R64_BUILD)/final.v
+
+# hand-off views, named rss64
+rss64-views: rss64-layout
+	@$(R64_MAKE) views
 
 # checks of the placed design
 rss64-check: rss64-place
@@ -71,7 +75,7 @@ rss64-checks:
 	  exit $$status
 
 # whole sign-off, then the own checks
-rss64-signoff: rss64-layout
+rss64-signoff: rss64-layout rss64-views
 	@status=0; \
 	  signoff run $(R64_CONFIG) --out build/signoff/rss64 -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	  $(MAKE) --no-print-directory rss64-checks || status=1; \
