@@ -2,11 +2,10 @@
 set level rss64
 
 # outline
-# The core is sized for 56% utilization on the routed design, from the
-# routed cell area below and the aspect. The first value is the plan's
-# estimate (about 31,600 um2, a die of about 320 x 200 um), to be replaced by
-# the routed area of the first whole pass.
-set routed_cell_area 31600.0
+# The core is sized for 56% utilization on the routed design. The cell area is
+# that of the first pass to GDS (run r64a, 30,194 um2 at a die of 320.976 x
+# 200.880 um), which gives a die of 314.928 x 196.560 um.
+set routed_cell_area 30200.0
 set tap_area 250.0
 set utilization 0.56
 set aspect 1.6
