@@ -210,7 +210,7 @@ views: $(VIEW_FILES)
 
 # slow model against the routed block at three ports
 .PHONY: views-check
-views-check: $(VIEW_DIR)/rss_slow.lib $(VIEW_DIR)/rss.spef flow/views_compare.tcl
+views-check: $(VIEW_DIR)/$(LEVEL)_slow.lib $(VIEW_DIR)/$(LEVEL).spef flow/views_compare.tcl
 	@mkdir -p $(BUILD)/logs
 	@RSS_COMPARE=block $(PNR) flow/views_compare.tcl > $(BUILD)/logs/views_check_block.log 2>&1 || (tail -20 $(BUILD)/logs/views_check_block.log; exit 1)
 	@RSS_COMPARE=model $(PNR) flow/views_compare.tcl > $(BUILD)/logs/views_check_model.log 2>&1 || (tail -20 $(BUILD)/logs/views_check_model.log; exit 1)

@@ -39,7 +39,7 @@ proc port_slack {port side} {
 if {$stage eq "block"} {
   read_views
   read_db $build_dir/final.odb
-  read_spef $view_dir/rss.spef
+  read_spef $view_dir/$level.spef
   compare_constraints
   source $view_dir/grade.tcl
 
@@ -91,13 +91,13 @@ if {$stage eq "block"} {
     puts $channel "  $direction $range$name;"
   }
   set connections [lmap name [dict keys $widths] { string cat ".$name" "($name)" }]
-  puts $channel "  rss block ([join $connections {, }]);"
+  puts $channel "  $level block ([join $connections {, }]);"
   puts $channel "endmodule"
   close $channel
   exit
 }
 
-read_liberty $view_dir/rss_slow.lib
+read_liberty $view_dir/${level}_slow.lib
 read_verilog $work_dir/wrapper.v
 link_design rss_model_check
 compare_constraints

@@ -14,7 +14,7 @@ R64_MAKE = $(MAKE) --no-print-directory BUILD=$(R64_BUILD) DESIGN_JSON=$(R64_JSO
   SCAN_TB=$(R64_SRC)/sim/scan_shift_tb.sv RESET_TB=$(R64_SRC)/sim/reset_x_tb.sv
 
 .PHONY: rss64-source rss64-synth rss64-place rss64-layout rss64-check rss64-flow-checks rss64-equiv \
-  rss64-check-routed rss64-scan-shift rss64-reset-x rss64-checks rss64-signoff rss64-views
+  rss64-check-routed rss64-scan-shift rss64-reset-x rss64-checks rss64-signoff rss64-views rss64-views-check
 
 # patched copy
 # A file is replaced only when its contents change, so that a new date alone
@@ -44,6 +44,10 @@ rss64-layout: rss64-synth
 # hand-off views, named rss64
 rss64-views: rss64-layout
 	@$(R64_MAKE) views
+
+# slow model against the routed block at three ports
+rss64-views-check: rss64-views
+	@$(R64_MAKE) views-check
 
 # checks of the placed design
 rss64-check: rss64-place
