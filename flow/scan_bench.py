@@ -102,7 +102,9 @@ def main():
         f"localparam bit CHAIN_ON_HCLK [CHAINS] = '{{{clocks}}};\n"
         f"localparam int GATES = {len(gates)};\n"
     )
-    (out_dir / "scan_gates.svh").write_text("".join(f"force dut.{gate}.ENA = 1'b0;\n" for gate in gates))
+    # The gate's latch is held to its test enable. Forcing the ENA pin would
+    # force the whole net, which can also carry a scan path.
+    (out_dir / "scan_gates.svh").write_text("".join(f"force dut.{gate}.open = dut.{gate}.SE;\n" for gate in gates))
     print(f"scan bench: {count} chains, {len(listed)} flops, {len(gates)} clock gates, "
           f"{dropped} fill, decap and tap cells left out")
 
