@@ -9,7 +9,15 @@ and its checks before the final sign-off added five (R3-1 to R3-5). The
 release 1.1 change (``UPLINK_OFF``) went with the requirements to a reviewer
 who had no part in it, who worked mode changes mid-slot, a core reset with
 bits set, the self uplink's bit, every bit set and a toggle every slot through
-the specification, and found R4-1 to R4-10. Its testbench found R4-11. Each finding below was worked as a
+the specification, and found R4-1 to R4-10. Its testbench found R4-11. The
+plan's section on the derivative ``rss64`` was reviewed as the plan was, and
+gave DR-13 to DR-15. The specification change for ``rss64`` (size, ports,
+floorplan, grant pipeline and latency at eight rows a bank, ``UPLINK_OFF`` at
+64 racks, and how the three levels are built) went with the requirements to
+a reviewer who had no part in it. The reviewer recomputed the outline, pin
+counts, straps, slot bound, relay drain and word fields, walked an uplink out
+of service and a slot through the grant pipeline at 64 racks, and found R5-1
+to R5-8. Each finding below was worked as a
 concrete case, and the plan was fixed as shown. Bench runs are named by their
 ``+test=`` argument (see ``tests/README.rst``), and model checks by their
 file in ``model/``.
@@ -303,3 +311,116 @@ register, port and SRAM read budgets.
      - The core map takes words 0 to 6. The change adds the decode to the
        bus slave's next-state logic.
      - ``uplink_off_register``; sign-off ``equiv`` of the release 1.1 layout
+   * - DR-13
+     - About 2,500 spare cells with ``SDFHx1`` flops clocked from a tie cell
+       and left out of the chains: the placed design's unconstrained-endpoint
+       check and sign-off's ``constrained`` fail on every spare flop, the
+       floorplan check's "every scan flop in a chain" fails, and equivalence
+       meets registers without a partner.
+     - serious
+     - No spare cells. Later changes are made in spans of fill and decap, as
+       release 1.1 was.
+     - CI's flow and floorplan checks on ``rss64`` (32,633 of 32,633 scan
+       flops in a chain), sign-off ``constrained`` and ``equiv`` of run
+       ``r64b``
+   * - DR-14
+     - A rewrite of the grant chain for 64 racks leaves the 48-rack netlist
+       equivalent but renames and remaps cells: the release 1.0 DEF no longer
+       hashes to ``c373c70146325f40``, the release 1.1 ECO script misses its
+       start registers by name, and ``eco/rtl.patch`` no longer applies. The
+       floorplan script also holds the routed cell area of the 48-rack
+       design.
+     - serious
+     - The 48-rack sources are unchanged. ``rss64`` is a copy of the release
+       1.1 sources with its own patches, and each level's layout settings
+       are in a file of their own (``flow/rss_settings.tcl``,
+       ``rss64/settings.tcl``).
+     - ``make released`` in ``make signoff`` (both synthesized netlists,
+       the change logic and both DEF files against
+       ``signoff/released.sha256``); ``make released-bad``
+   * - DR-15
+     - ``rss`` was sized from its trial placement (24,900 um2 against 26,327
+       um2 routed) and landed at 58.2%. For ``rss64`` the same 5.7%
+       underestimate gives about 59% at a locked die area of about 64,000
+       um2, and the die could not grow.
+     - serious
+     - RTL freeze after the first pass to GDS. The outline for 56% on that
+       routed design then joins the limits.
+     - run ``r64a`` (53.7% at the plan's 320.976 x 200.880 um die), the
+       outline from its routed area, and the utilization check of run
+       ``r64b`` at that outline (56.2%)
+   * - R5-1
+     - The change said that the bench at 64 racks keeps the goals, with no
+       figure. The workload at 64 racks read 0.988 local enqueues per cycle
+       (sign-off of run ``r64b``, seed 1), and 45 of 100 seeds read below
+       1.0 (lowest 0.965), against 29 of 100 at 48 racks (lowest 0.985).
+     - serious
+     - The stalls were traced to the enqueue crossbar's six-entry local
+       buffer of one bank, filled while relay words of eight neighbors held
+       that bank's write port. ``rss64`` has ten entries (a change of its
+       own, ``rss64/rtl.patch``), and its figures are in the specification.
+       Releases 1.0 and 1.1 keep six, and their spread over seeds is a
+       listed weakness.
+     - ``workload`` at 64 racks in sign-off run ``r64d``; a sweep of 100
+       seeds with ten entries, none below 1.0
+   * - R5-2
+     - The change said that the only descriptors dropped for their
+       destination at 64 racks are those for ``R``, and ``CNT_DEST`` was
+       described as counting descriptors for ``R``. A descriptor for rack 13
+       received on ``up_rx`` of a block with ``R`` = 13 is a delivery, leaves
+       on ``dlv`` and is not counted.
+     - minor
+     - ``CNT_DEST`` counts only local enqueues for ``R`` at 64 racks, and
+       the text says so.
+     - ``errors`` at 64 racks
+   * - R5-3
+     - The chip's list of differences left out the slot number's modulus. A
+       slot generator reused from the ``rss`` chip counts modulo 6, so slots
+       6 and 7 never come, the 16 racks met only in them are never
+       connected, and their relay queues fill and drop.
+     - minor
+     - The integration notes list ``slot_id`` modulo 6 against modulo 8.
+     - chip integration's slot generator; every bench run at 64 racks
+       counts slots modulo ``D`` = 8
+   * - R5-4
+     - The outline is called fixed, but no limit holds it: with the plan's
+       31,600 um2 in the settings the die is 320.976 x 200.880 um (64,478
+       um2), and sign-off would pass it although the integration notes
+       promise 61,902 um2.
+     - minor
+     - ``signoff/rss64.toml`` holds ``die_area_um2`` at most 61,902 as a goal
+       of its own until the outline joins the locked limits.
+     - sign-off ``goals`` of ``rss64``
+   * - R5-5
+     - The comparison of the slow model with the routed block, on which the
+       chip's timing of the block rests, named ``rss``'s view files, so no
+       rule could make it for ``rss64``.
+     - minor
+     - The views check reads the level's own files (``make
+       rss64-views-check``).
+     - ``make rss64-views-check`` on the layout at the fixed outline (at
+       most -3.9 ps of difference)
+   * - R5-6
+     - The outline rested on runs that were not recorded, and its table
+       gave 56.0% as expected where the layout at that outline had routed
+       at 56.2%.
+     - minor
+     - Rows and a record of ``r64a`` and ``r64b`` in ``runs/``, and 56.2% in
+       the specification.
+     - ``runs/runs.rst``, ``runs/rss64_first_pass.rst``
+   * - R5-7
+     - The integration notes' list of ``rss64`` views left out the
+       constraints of both modes, ``grade.tcl``, the folder and the make
+       target.
+     - note
+     - The list is completed.
+     - ``make rss64-views``
+   * - R5-8
+     - ``ID`` reads 0x5253_5301 in releases 1.0, 1.1 and ``rss64``, and
+       ``CTRL`` reads back a six-bit ``R`` in both, so no register read tells
+       release 1.1 from ``rss64``.
+     - note
+     - None in the RTL, which stays that of release 1.1. The integration
+       notes say that the chip's address map tells the blocks apart and
+       that firmware takes the rack count from the chip's configuration.
+     - none

@@ -364,3 +364,81 @@ Figures
      - flops on each chain
      - as in `Scan`_
      - ``scan_chains.txt``, ``rss8``
+
+Derivative rss64
+----------------
+
+``rss64`` is the function of release 1.1 at 64 racks, with deeper local
+buffers in its enqueue crossbar, a hard macro of its own with its own
+synthesis and layout (:doc:`specification`, section Derivative rss64).
+Neither block can stand in for the other, so every view of the derivative
+names the macro ``rss64``, in its file name and inside it: the abstract's
+``MACRO`` (``rss64.lef``), the Liberty cell of each corner
+(``rss64_slow.lib``, ``rss64_fast.lib``, ``rss64_typical.lib``), the
+netlist's module (``rss64.v``, with ``rss64.spef``) and the GDS top cell
+(``rss64.gds``). The constraints of both modes (``rss64_func.sdc``,
+``rss64_shift.sdc``) and ``grade.tcl`` complete the set.
+``make rss64-views`` writes them to ``build/rss64/views/`` and
+``make rss64-views-check`` compares the slow model with the routed block.
+The views' constraints carry the same budgets, with the registers nearest
+the mean clock arrival taken from the layout of ``rss64``.
+
+It is placed, supplied, clocked, reset and scanned as ``rss``, with the same
+orientation rules, halo of 2.16 um, blocked layers, pin layers and pin
+order, supply pitch, port budgets and ``func`` and ``shift`` modes. The
+chip sees these differences:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``rss``
+     - ``rss64``
+   * - Die
+     - 292.032 x 185.760 um (54,248 um2)
+     - 317.088 x 200.880 um (63,697 um2)
+   * - Signal pins
+     - 1,082
+     - 1,098, the 16 more being ``enq_full[63:48]``
+   * - Pins on the north edge
+     - 174
+     - 190
+   * - Uplink pins on the south edge
+     - 800, uplinks from 2.4 to 289.7 um, 36 um apart
+     - 800, uplinks from 2.4 to 314.7 um, 39.1 um apart
+   * - ``clk`` (north, M7)
+     - 146.0 um
+     - 158.54 um
+   * - ``hclk`` (west, M6), ``scan_en`` (east)
+     - 92.88 um, 92.89 um
+     - 100.432 um, 100.428 um
+   * - ``VDD`` straps (M9), left edges and extent in y
+     - 44, 6.22 + 6.48 k for k = 0 to 43, 2.151 to 183.609 um
+     - 48, 6.22 + 6.48 k for k = 0 to 47, 2.151 to 198.729 um
+   * - ``VSS`` straps (M9), left edges and extent in y
+     - 45, 2.98 + 6.48 k for k = 0 to 44, 2.120 to 183.640 um
+     - 49, 2.98 + 6.48 k for k = 0 to 48, 2.120 to 198.760 um
+   * - ``slot_id`` from the chip's slot generator
+     - counts modulo 6, a schedule cycle of six slots
+     - counts modulo 8, a schedule cycle of eight slots
+
+The pin positions and straps are those of run ``r64d``, the layout of the
+frozen RTL at its fixed outline. The pins are placed from the outline by the
+same rules as in ``rss``, so they hold for every layout of ``rss64`` at this
+size. The west and east edges carry 89 and 19 signal pins in both blocks.
+
+A slot generator reused from the ``rss`` chip would never give slots 6 and
+7, so the 16 racks met only in those slots would never be connected. Their
+relay queues would fill and drop, and their local queues would never drain
+directly.
+
+Software drives ``rss64`` as ``rss`` release 1.1, with rack numbers 0 to 63
+and slot numbers 0 to 7. ``ID`` reads 0x5253_5301 in both blocks, so the
+chip's address map, not the register, tells them apart, and firmware takes
+the rack count from the chip's configuration. The changes at the
+ports and registers are listed in :doc:`interface`, section Derivative
+rss64.
+
+The figures of `Figures`_, the clock tree paths of the models and the
+lengths of the scan chains come from the layout of ``rss64`` and its own
+sign-off, and are not yet recorded for it.

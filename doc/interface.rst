@@ -396,7 +396,7 @@ Requests that meet
    * - Enqueue and ``up_tx`` acceptance of one local queue in one cycle
      - both take effect; the count moves by their sum
    * - AHB access to a core register while the core is in reset, or pending
-     when the core reset starts
+       when the core reset starts
      - ERROR response (two cycles); a write may or may not have taken effect
    * - AHB access in the first cycle after ``rst_n`` rises
      - ERROR until the AHB side has seen the core reset flag, then OKAY
@@ -413,3 +413,60 @@ Requests that meet
        slot
    * - Read-clear of a counter in a cycle in which it counts
      - the read returns the old value, the counter keeps that cycle's count
+
+Derivative rss64
+----------------
+
+``rss64`` is the function of release 1.1 at 64 racks, so ``D`` is 8 (see
+:doc:`specification`, section Derivative rss64). Its ports, registers,
+handshakes and rules are those above, with ``UPLINK_OFF`` present, except
+for what the table lists. ``enq_full`` is the only port whose width
+changes. The other fields below keep their width and use their whole range.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port, register or word
+     - ``rss``
+     - ``rss64``
+   * - ``enq_full``
+     - 48 bits
+     - 64 bits, ``enq_full[63:0]``
+   * - ``enq_dest`` (6 bits), destination of a descriptor word [45:40]
+     - racks 0 to 47; 48 to 63 dropped, ``CNT_DEST``
+     - racks 0 to 63, every value a rack
+   * - ``slot_id`` (3 bits), slot fields of uplink words
+     - 0 to 5
+     - 0 to 7
+   * - offer and accept counts
+     - six rows in [29:0], [39:30] sent as zero
+     - eight rows in [39:0]
+   * - ``CTRL`` [13:8], rack number ``R``
+     - 0 to 47
+     - 0 to 63
+   * - ``SLOT`` [2:0], slot number
+     - 0 to 5
+     - 0 to 7
+   * - ``CNT_DEST``
+     - local enqueues for ``R`` or for ``RACKS`` or above, and ``up_rx``
+       descriptors for ``RACKS`` or above
+     - local enqueues for ``R`` only (an ``up_rx`` descriptor for ``R`` is a
+       delivery)
+   * - racks met by one uplink in a cycle of slots, relay space blocked by
+       its ``UPLINK_OFF`` bit
+     - 6
+     - 8
+   * - ``ID``
+     - 0x5253_5301
+     - 0x5253_5301
+
+In slot ``s`` uplink ``u`` is connected to ``(8u + s - R) mod 64``. The
+receive rule for a destination of ``RACKS`` or above never applies, because
+no six-bit destination reaches 64. ``ID`` reads the same value in both
+levels, so software tells them apart by the chip's address map and not by
+the register.
+
+Inside the block, the enqueue crossbar of ``rss64`` buffers ten local
+descriptors per bank where release 1.1 buffers six. No rule at the ports
+changes with it. Under relay traffic the input buffer fills less often, so
+``enq_ready`` is low in fewer cycles than it would be with six.

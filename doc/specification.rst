@@ -504,16 +504,14 @@ slots:
    * - ``delivery_per_cycle``
      - reported
 
-The run ``workload_off`` repeats the workload with uplink 3 out of service
-from before the window. Relay enqueue and dequeue keep the bound of one per
-cycle, since the relay drain stays above one by the derivation in `Uplinks
-out of service`_, and the latency keeps 12 cycles. Local traffic for the six
-racks behind the uplink leaves by relays alone, so their local queues run
-fuller, and a window of 16 slots can see a few enqueue stalls, so the run
-holds local enqueue to 0.98. The same run measured 1.000 in the project's
-simulator and 0.996 in the sign-off command's simulation of the RTL. It also
-prints ``relay_drain_per_cycle``. Release 1.1 measured, in bench runs of seed 1 at
-1.176 ns:
+The run ``workload_off`` repeats the workload in rack 5 with uplink 3 out of
+service from before the window. Relay enqueue and dequeue keep the bound of
+one per cycle, since the relay drain stays above one by the derivation in
+`Uplinks out of service`_, and the latency keeps 12 cycles. The run also
+prints ``relay_drain_per_cycle``. The release 1.1 testbench holds its local
+enqueue to 0.98, a bound that `Local enqueue with one uplink out of
+service`_ shows to be without basis. Release 1.1 measured, in bench runs of
+seed 1 at 1.176 ns:
 
 .. list-table::
    :header-rows: 1
@@ -539,6 +537,108 @@ prints ``relay_drain_per_cycle``. Release 1.1 measured, in bench runs of seed 1 
    * - ``relay_drain_per_cycle``
      - not printed
      - 1.319
+
+Local enqueue with one uplink out of service
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In ``workload_off`` the buffer manager offers one local descriptor per cycle
+to a uniformly chosen destination and skips every destination whose
+``enq_full`` is high. Local enqueue is measured over 16 slots of 64 cycles
+after the first eight (cycles 609 to 1,633). Uplink 3 is never the self
+uplink of rack 5 (uplink 1 is, in slot 4 at 48 racks and in slot 2 at 64),
+so it loses all ``D`` of its meetings. The local queues of the racks that it
+meets drain only on credits that other neighbors grant in the other
+``D - 1`` slots, and they run fuller than the rest. Over seeds 1 to 10 at 48
+racks their ``enq_full`` was high in 208 of the 1,024 cycles of the window
+on average, against 29 for the other racks.
+
+Fuller queues cause no enqueue stall in the window. A flagged destination is
+skipped, and a descriptor already on its way meets a count of at most 15,
+because the margin of `Local enqueue`_ covers the flag's register, the input
+buffer and one descriptor in flight. The buffer manager runs out of
+destinations only when every one is flagged, at a local occupancy of
+``12 (RACKS - 1)``, and the window ends well before that at either size. The
+queue depths and the schedule therefore bound local enqueue at 1.000 per
+cycle at 48 and at 64 racks. Release 1.1 set 0.98 on the ground that the
+fuller queues behind the uplink cause a few stalls. That reason is wrong,
+and 0.98 has no basis in the queue depths.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 48 racks, release 1.1
+     - 64 racks, release 1.1 function (six-entry buffers)
+   * - racks met by uplink 3
+     - 13 to 18
+     - 19 to 26
+   * - local occupancy at which every destination is flagged
+     - 564
+     - 756
+   * - local occupancy at the end of the window, seed 1
+     - 364
+     - 299
+   * - bound on local enqueue from queue depths and schedule
+     - 1.000
+     - 1.000
+   * - ``workload_off``, lowest of 200 draws
+     - 0.987
+     - 0.971
+   * - ``workload_off``, draws below 0.98
+     - none
+     - 2 (seeds 14 and 59)
+   * - ``workload``, lowest of 200 draws
+     - 0.980
+     - 0.965
+
+The stalls that the runs do show come from the local buffers of the enqueue
+crossbar (:doc:`units`, section Enqueue crossbar ``rss_enq_xbar``). A bank
+that takes relay writes gives a local write only one open write in four, and
+``loc_ready`` falls for every bank while any one buffer is full, so
+``enq_ready`` falls with the destination's count far below 16. In seed 1 at
+48 racks, before the window, the buffer of bank 1 is full in cycles 354 to
+357 while bank 1 takes relay writes, and a descriptor for rack 28, which
+lives in bank 4, waits. These stalls depend on how many random destinations
+fall in one bank during a relay burst, so the schedule sets no bound on
+them, and they are more frequent with every uplink in service. The 200 draws
+of the table are seeds 1 to 100 in each of the two draw orders described
+below.
+
+The release 1.1 testbench keeps the bound of 0.98 in ``workload_off``, and
+the testbench at 64 racks inherits it. This is a weakness of release 1.1,
+since the bound is looser than the goal of 1.0 for a reason that does not
+hold. The ``workload`` of releases 1.0 and 1.1 has a weakness of its own: at
+48 racks seed 1 reads a local enqueue of 1.000, but 29 of 100 seeds read
+below the goal of 1.0 (lowest 0.985) in the draw order of the project's
+simulator. At 64 racks the ten-entry buffers of ``rss64`` bring every one of
+100 seeds of ``workload`` to 1.0 (`Enqueue crossbar at 64 racks`_).
+
+Seed 1 of ``workload_off`` at 48 racks read 1.000 in the project's simulator
+and in the sign-off's check of the testbench, but 0.996 in the baseline run
+of the sign-off's mutants check. That run simulates the RTL in the flattened
+form that the sign-off reads for mutation, with the same testbench. The
+testbench's buffer manager and fabric model draw from one common random
+state in the bench package, each in its own process on the same clock event
+(the rising edge of ``tick_drive``), and the order of two processes on one
+event is not defined. The RTL is simulated with the fabric model first, the
+flattened form with the buffer manager first. The port traces of the two
+forms are identical through cycle 98 and split at cycle 99 (``enq_dest`` 38
+against 11), the first cycle in which both models draw. With a separate
+random state and descriptor serial for the buffer manager the two forms, and
+the RTL in both simulators, match at every port over all 2,372 cycles and
+read 1.000. The design behaves the same in both forms, and the difference is
+in the traffic, where one of the two draws put a crossbar stall inside the
+window. The testbench of the repository keeps the common state.
+
+The window measures before the local queues saturate under the testbench's
+traffic. Local dequeue in seed 1 stays below one per cycle, so local
+occupancy grows through the window. In a 64-slot run of seed 1 with an
+instrumented copy of the testbench, once the local queues had saturated
+(slots 49 to 72), ``workload_off`` read about 0.77 local enqueues per cycle
+at 48 racks and 0.69 at 64 racks with six-entry buffers, and ``workload``
+0.79 and 0.71. Whether the goal of one local enqueue per cycle holds in
+steady state under this traffic is an open point, which the 16-slot window
+does not settle.
 
 Pipeline and latency
 --------------------
@@ -685,3 +785,283 @@ stitched by location after global placement. ASAP7's ``SDFHx1`` has only
 ``QN``, so the chains invert. Clock gates are ``ICGx1_ASAP7_75t_R`` behind
 ``rss_clock_gate``, with ``SE`` on ``scan_en``: one per bank, per uplink
 slice, for the grant engine and for the core registers.
+
+Derivative rss64
+----------------
+
+``rss64`` is the function of release 1.1 with ``RACKS`` set to 64, so ``D``
+is 8, and with ten entries instead of six in each local buffer of the
+enqueue crossbar. It is a hard macro of its own, synthesized and laid out
+anew for the same grade, clocks, modes (``func``, ``shift``), port budgets
+and throughput goals as ``rss``. The rules of every section above hold for
+it with these values, and the figures that change with them are given here.
+The RTL freeze of ``rss64`` is declared on this RTL.
+
+Ports and registers at 64 racks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``enq_full`` grows to 64 bits, one per destination. No other port or
+register field changes width, because the fields that carry a rack or slot
+number were sized for 64 racks from the start. Their whole range is now in
+use: rack numbers (``enq_dest``, the destination of a descriptor word, ``R``
+in ``CTRL``) run from 0 to 63 and slot numbers (``slot_id``, the slot fields
+of control words and descriptors, ``SLOT``) from 0 to 7. Offer and accept
+words carry eight counts in bits [39:0], where ``rss`` uses six in [29:0]
+and sends [39:30] as zero. Since a six-bit destination cannot reach 64, the
+only descriptors dropped for their destination are local enqueues for ``R``.
+On ``up_rx`` every destination is a rack, and a descriptor for ``R`` is a
+delivery. The list of changes as seen from outside is in :doc:`interface`,
+section Derivative rss64.
+
+Schedule and slot length at 64 racks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A cycle of the schedule has eight slots. Uplink ``u`` meets rack
+``(8u + s - R) mod 64`` in slot ``s``, so the rack meets each of the other
+63 racks once in a cycle, and the self uplink is idle in the slot where
+``(s - 2R) mod 8`` is zero.
+
+The bound on the slot length follows as in `Throughput`_. Each relay queue
+drains at most 16 descriptors, its depth, in its destination's slot, so one
+cycle of eight slots of ``T`` cycles drains at most 16 x 63 = 1,008 relay
+descriptors. Relay enqueue of one per cycle needs 1,008 / (8 T) of at least
+one, that is ``T`` of at most 126 cycles, with no remainder. At 48 racks the
+same bound is 16 x 47 / 6 = 125.3, hence 125. The specification's longest
+slot of 100 cycles leaves a margin of 26 cycles, and with the workload's
+64-cycle slots the relay drain is at most 1.97 per cycle (1.96 at 48 racks).
+
+Queue banks at 64 racks
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each bank holds eight destinations, so every row of its SRAM is in use: 8 of
+8 rows and all 256 words, against 6 rows and 192 words in ``rss``. The
+per-queue state is unchanged, and the credits of a bank grow from 240 to 320
+bits (five bits for each of eight uplinks and ``D`` rows).
+
+Enqueue crossbar at 64 racks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each bank's local buffer in the enqueue crossbar (:doc:`units`, section
+Enqueue crossbar ``rss_enq_xbar``) holds ten entries in ``rss64``, and its
+count and full level are four bits wide. Releases 1.0 and 1.1 keep six
+entries.
+
+Six entries were too few at 64 racks. The whole sign-off of run ``r64b``, on
+the release 1.1 function at 64 racks, read a local enqueue of 0.988 per
+cycle in ``workload`` against the goal of 1.0, and 45 of seeds 1 to 100 read
+below 1.0 (lowest 0.965). In the 12 stalled cycles of the window
+``enq_full`` was clear and the destination's local queue held 1 to 4
+descriptors. The six-entry buffer of one bank was full while relay words of
+eight neighbors held that bank's write port, so that a local write got about
+one open write cycle in four, and a full buffer holds ``loc_ready`` low for
+every bank. With ten entries none of 100 seeds reads below 1.0, and every
+testbench run of ``rss64`` passes. The four added entries of 40 bits in each
+of eight banks cost 1,280 flops, and the wider counts another eight.
+
+Grant pipeline at 64 racks
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grant engine still takes one bank a cycle, and each uplink still sends
+eight offer words a slot, one per bank, so the sequence of the exchange is
+that of ``rss``. Inside a bank every row has its own lane through the stages
+of `Pipeline and latency`_, and the lanes work side by side. Eight rows a
+bank instead of six make the pipeline wider but no deeper. The RTL carries
+eight lanes at either size: at 48 racks rows 6 and 7 are held at zero and
+removed by synthesis, and at 64 they carry grants. The occupancy and
+reservations of a row are chosen among the eight banks at either size, so
+no stage gains logic depth. The pipeline keeps its ten cycles, and the
+exchange latency without contention is at most ten cycles, as in ``rss``,
+against the goal of 12.
+
+Uplinks out of service at 64 racks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An uplink out of service meets ``D`` = 8 racks in each cycle of slots, where
+it meets 6 in ``rss``, and the relay space of these eight destinations reads
+as full. ``row_carry`` has one bit for each of the eight rows. The relay
+drain capacity falls from ``16 (RACKS - 1)`` = 1,008 to
+``16 (RACKS - 1 - D)`` = 880 descriptors per cycle of eight slots, which is
+1.72 per clock cycle with 64-cycle slots (1.71 at 48 racks). The uplink that
+is the self uplink in the rack's own slot loses ``D - 1`` = 7 meetings, which
+leaves 896, or 1.75 per cycle as at 48 racks. Both stay above the one relay
+descriptor per cycle of the workload. In ``workload_off`` the local traffic
+of the eight racks behind uplink 3 leaves by relays alone.
+
+Testbench at 64 racks
+~~~~~~~~~~~~~~~~~~~~~
+
+The testbench at 64 racks (``rss64/tb.patch``) holds every run of the
+release 1.1 testbench with the same goals, the 0.98 bound of
+``workload_off`` included, and differs from it in three places:
+
+- The credit rounds of the ``reservation`` run take no more backlog
+  in a slot than a 100-cycle slot can enqueue (``slot_period - 24``). At 64
+  racks a round would otherwise queue more backlog than the buffer manager
+  can enqueue before the slot ends.
+- The stale-entry loop of the ``core_reset`` run covers every rack, where it
+  covered 48.
+- The ``errors`` run leaves out the uplink words for destinations past the
+  last rack, which a six-bit field cannot reach at 64 racks.
+
+Every run of ``rss64/design.json`` passes on the frozen RTL. The workloads
+measured, in runs of seed 1 at 1.176 ns with 64-cycle slots:
+
+.. list-table::
+   :header-rows: 1
+
+   * - FIGURE
+     - ``workload``, every uplink in service
+     - ``workload_off``, uplink 3 out of service
+   * - ``local_enqueue_per_cycle``
+     - 1.000
+     - 1.000
+   * - ``relay_enqueue_per_cycle``
+     - 1.521
+     - 1.470
+   * - ``dequeue_per_cycle``
+     - 1.934
+     - 1.898
+   * - ``exchange_latency_cycles``
+     - 10
+     - 10
+   * - ``delivery_per_cycle``
+     - 0.962
+     - 0.854
+   * - ``relay_drain_per_cycle``
+     - not printed
+     - 1.141, against a capacity of 1.719
+
+Size of rss64
+~~~~~~~~~~~~~
+
+The table compares the frozen RTL of ``rss`` and its release 1.0 layout with
+the first synthesis of the release 1.1 function at 64 racks, whose first
+layout pass was run ``r64a``, and with the frozen RTL of ``rss64``, routed in
+run ``r64c``. The routed cell area is the area of the standard cells of the
+routed design without fill, decap, taps and macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``rss``
+     - First synthesis at 64 racks
+     - ``rss64``, frozen RTL
+     - Growth of ``rss64``
+   * - Cells, synthesized
+     - 121,893
+     - 140,389
+     - 145,099
+     - 19.0%
+   * - Registers
+     - 28,943
+     - 32,633
+     - 33,921
+     - 17.2%
+   * - Cell area, synthesized (um2)
+     - 20,454
+     - 23,022.6
+     - 23,677.9
+     - 15.8%
+   * - Cell area, routed (um2)
+     - 26,327.5
+     - 30,194.1 (``r64a``)
+     - 31,194.1 (``r64c``)
+     - 18.5%
+
+The growth is in per-destination state: queue state and credits in the
+banks, occupancy, reservations and pending counts in the grant engine, and
+counts, flags and offer snapshots in the enqueue port, with the two grant
+lanes that are idle at 48 racks. The ten-entry local buffers add the 1,288
+registers between the two syntheses at 64 racks. The planned size of
+``rss64`` in the specification's limits is 100,000 cells, as for ``rss``,
+which sets a ceiling of 150,000 synthesized cells. The frozen RTL is 4,901
+cells below it (the first synthesis was 9,611 below).
+
+Floorplan and outline of rss64
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The floorplan is that of ``rss`` at a larger size, made by the same layout
+scripts, and the data flow is the same. The uplinks' pins lie on the south
+edge in uplink order, the buffer manager's and the slot pulse's on the north
+edge, the AHB slave's on the west edge and the scan pins on the east edge.
+The banks stand upright in a row, in mirrored pairs about a 15.12 um channel,
+with bank ``b`` above the slice of uplink ``b``. The placer puts the grant
+engine's pipeline in the central columns of the southern band, among the
+uplink slices that feed it, with its occupancy and reservation counters at
+the west end of that band.
+
+The outline was fixed twice. The first pass ``r64a``, on the release 1.1
+function at 64 racks, was sized from the plan's estimate of 31,600 um2 of
+routed cells, with a die of 320.976 x 200.880 um and a core of 316.656 x
+196.560 um (62,241.9 um2). It routed 30,194.1 um2 of standard cells,
+3,000.5 um2 of macros (8 x 375.06 um2) and 224.2 um2 of taps, 53.7% of the
+core. The outline fixed from ``r64a`` for 56%, a die of 314.928 x 196.560
+um, routed the same RTL at 56.2% (``r64b``) and the frozen RTL at 57.6%
+(``r64c``, 31,194.1 um2 of standard cells). The outline of ``rss64`` is
+therefore fixed from ``r64c``. With an allowance of 250 um2 for the taps,
+the core needs
+
+    (31,194.1 + 3,000.5 + 250) / 0.56 = 61,508 um2
+
+For an aspect of 1.6 its height is sqrt(61,508 / 1.6) = 196.07 um, rounded
+to whole steps of eight rows (2.16 um) to 196.560 um (91 steps). Its width
+is 61,508 / 196.560 = 312.92 um, rounded to steps of eight sites (0.432 um)
+to 312.768 um (724 steps). The die adds 2.16 um on each side. Run ``r64d``
+routed the frozen RTL at this outline at 55.8%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``rss``
+     - ``rss64``
+   * - Die
+     - 292.032 x 185.760 um (54,248 um2), 1.57:1
+     - 317.088 x 200.880 um (63,697 um2), 1.58:1
+   * - Core
+     - 287.712 x 181.440 um (52,202 um2)
+     - 312.768 x 196.560 um (61,478 um2)
+   * - Core edge inside the die
+     - 2.16 um on each side
+     - 2.16 um on each side
+   * - Uplink slice width (core width / 8)
+     - 35.964 um
+     - 39.096 um
+   * - Bank row (40% of the core height)
+     - 75.60 to 117.60 um
+     - 79.92 to 121.92 um
+   * - Routed utilization
+     - 56.6% (``rss8``)
+     - 55.8% (``r64d``)
+
+Sources and build of the three levels
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The three levels are built from one checkout. Release 1.0 is built from
+``rtl/`` and ``tb/``. Release 1.1 applies ``eco/rtl.patch`` and
+``eco/tb.patch`` to a copy of these in ``build/eco/src`` and is made as an
+ECO on the routed database of release 1.0. ``rss64`` applies
+``rss64/rtl.patch`` (top module renamed ``rss64``, ``RACKS`` = 64, ten-entry
+local buffers in ``rtl/rss_enq_xbar.v``), ``rss64/tb.patch`` (testbench at
+64 racks) and ``rss64/sim.patch`` (scan and reset benches) to a copy of the
+release 1.1 sources and of those benches in ``build/rss64/src``. Only the
+top module and the enqueue crossbar differ from release 1.1, and every other
+unit is the same file. Its synthesis and layout run the same flow scripts in
+``build/rss64``, with the level's settings (level name, routed cell area,
+utilization, aspect and bank row height) in ``rss64/settings.tcl`` where
+those of ``rss`` are in ``flow/rss_settings.tcl``. The settings hold the
+routed cell area of ``r64c`` rounded to 31,200 um2, which gives the same
+outline. Its sign-off configuration has the same locked limits as ``rss``
+apart from the die area, which joins them before closure. Until then the
+configuration holds the outline as a goal of its own, a die area of at most
+63,697 um2.
+
+Nothing that releases 1.0 and 1.1 are built from changes, so their
+synthesized netlists and DEF files keep their released hashes.
+``make signoff`` compares them with ``signoff/released.sha256`` before any
+sign-off, and then signs off both releases and ``rss64`` in turn.
+
+``rss64`` carries no spare cells, as ``rss`` carries none. A later change
+is made as release 1.1's was, with the new cells placed in spans of fill and
+decap on the routed database.

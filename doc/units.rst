@@ -167,15 +167,17 @@ Enqueue crossbar ``rss_enq_xbar``
 
 Sources: ``loc_*`` and eight ``rel_*`` streams. Per bank a write stream
 ``wr_valid``, ``wr_ready``, ``wr_row[2:0]``, ``wr_queue``, ``wr_dest[5:0]``,
-``wr_desc[33:0]``. Local descriptors wait in a six-entry queue for each bank,
-so a local write that waits for one bank holds up no other, and ``loc_ready``
-falls while any of these queues is full. Per bank a write goes to the local
-queue unless a relay source has waited two cycles, then to the relay source
-that has waited longest, ties in uplink order. A local write that has waited
-through three open writes of its bank takes the next one before any relay
-source, which leaves relay sources at least three writes in four. The wait
-counts the bank's open writes and not cycles, because a bank under reads
-takes a write only every second or third cycle.
+``wr_desc[33:0]``. Local descriptors wait in a queue for each bank, so a
+local write that waits for one bank holds up no other, and ``loc_ready``
+falls while any of these queues is full. The queues hold six entries in
+releases 1.0 and 1.1 and ten in ``rss64``, where the relay words of eight
+neighbors can hold one bank's write port long enough to fill six. Per bank a
+write goes to the local queue unless a relay source has waited two cycles,
+then to the relay source that has waited longest, ties in uplink order. A
+local write that has waited through three open writes of its bank takes the
+next one before any relay source, which leaves relay sources at least three
+writes in four. The wait counts the bank's open writes and not cycles,
+because a bank under reads takes a write only every second or third cycle.
 
 Queue bank ``rss_bank`` (instance ``b``)
 ----------------------------------------

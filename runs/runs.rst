@@ -262,6 +262,50 @@ cell area after the last stage reached, without fill.
      - 0
      - 0 by sign-off in 114 of 570 windows of each
      - 26,327.5 and 26,370.5
+   * - r64a
+     - ``rss64``: the release 1.1 function at 64 racks, first synthesis,
+       140,389 cells
+     - 321.0 x 200.9 (the plan's estimate)
+     - GDS, own checks of the placed and routed design; its whole sign-off
+       was stopped (record)
+     - +8.2
+     - 0
+     - +2.6
+     - 0
+     - 0 by the router
+     - 30,194.1; 53.7% utilization routed
+   * - r64b
+     - as r64a
+     - 314.9 x 196.6, fixed from r64a
+     - GDS, whole sign-off: SIGNOFF FAIL on the workload and the checks
+       that need it
+     - sign-off +33.9
+     - 0
+     - sign-off +13.2
+     - 0
+     - 0 by sign-off in 128 of 640 windows
+     - 30,336.4; 56.2% utilization routed
+   * - r64c
+     - ``rss64`` frozen RTL, ten-entry local buffers, 145,099 cells
+     - 314.9 x 196.6
+     - GDS, routed design check
+     - -19.5 at placement, +12.4 at global route
+     - -35 at placement, 0 after
+     - -0.1 at global route, before repair
+     - not kept
+     - not kept
+     - 31,194.1; 57.6% utilization routed
+   * - r64d
+     - as r64c
+     - 317.1 x 200.9, fixed from r64c
+     - GDS, whole sign-off: SIGNOFF FAIL on ``record`` alone; every own
+       check passed
+     - sign-off +16.2
+     - 0
+     - sign-off +14.4
+     - 0
+     - 0 by sign-off in 135 of 672 windows
+     - 31,063.8; 55.8% utilization routed
 
 Records
 -------
@@ -285,6 +329,8 @@ Records
   database, runs ``eco1`` to ``eco4``.
 - ``release_1.1.rst``: the release 1.1 run ``rss11`` from a clean checkout.
 - ``release_1.0.rst``: release 1.0 and its sign-off runs.
+- ``rss64_first_pass.rst``: the derivative ``rss64`` from its first
+  synthesis to its RTL freeze and outline, runs ``r64a`` to ``r64d``.
 
 ``signoff.csv`` is written by sign-off (``make signoff
 SIGNOFF_FLAGS=--record``, run ``rss9``) and holds the 20 main figures that
