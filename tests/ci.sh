@@ -1,6 +1,6 @@
 #!/bin/bash
-# every landing: function checks, the flow through placement, equivalence,
-# early sign-off and the floorplan targets
+# every landing, for rss and then rss64: function checks, the flow through
+# placement, equivalence, early sign-off and the floorplan targets
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
@@ -65,6 +65,35 @@ step floorplan make check
 
 collect function $function_job
 collect mutants $mutant_job
+
+# rss64, after rss, so that the two levels' runs do not share the memory
+rss64_function_checks() {
+  signoff run signoff/rss64.toml --only lock,design,bench,coverage --out build/ci/function64 -j 4
+}
+
+rss64_mutant_checks() {
+  signoff run signoff/rss64.toml --only mutants --out build/ci/mutants64 -j 6
+}
+
+rss64_early_signoff() {
+  signoff run signoff/rss64.toml --early build/rss64/dplace.def --out build/ci/early64 -j 8
+}
+
+step rss64_source make rss64-source
+rss64_function_checks > build/ci/rss64_function.log 2>&1 &
+function_job=$!
+rss64_mutant_checks > build/ci/rss64_mutants.log 2>&1 &
+mutant_job=$!
+
+step rss64_reset_x make rss64-reset-x
+step rss64_flow make rss64-place
+step rss64_flow_checks make rss64-flow-checks
+step rss64_equivalence make rss64-equiv
+step rss64_early rss64_early_signoff
+step rss64_floorplan make rss64-check
+
+collect rss64_function $function_job
+collect rss64_mutants $mutant_job
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
