@@ -131,3 +131,8 @@ Open items
 - 87 of the 87,749 compare points of the ``rtl`` check rest on random
   simulation rather than a proof.
 - SRAM paths, power and IR drop rest on the SRAM's typical-only views.
+- Found later, with the 64-rack derivative: the workload's local enqueue of
+  1.000 per cycle holds for seed 1, which sign-off runs, but 29 of seeds 1
+  to 100 read below 1.0 (lowest 0.985). The stalls come from the enqueue
+  crossbar's six-entry local buffers (specification, section Enqueue
+  crossbar at 64 racks). The release is not changed.

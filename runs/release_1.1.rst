@@ -87,3 +87,17 @@ Open items
 - The exact cycle in which a write reaches ``UPLINK_OFF`` is checked only
   with the bench's optional internal probe.
 - SRAM paths, power and IR drop rest on the SRAM's typical-only views.
+- Found later, with the 64-rack derivative: the workload's local enqueue of
+  1.000 per cycle holds for seed 1, which sign-off runs, but 29 of seeds 1
+  to 100 read below 1.0 (lowest 0.985). The stalls come from the enqueue
+  crossbar's six-entry local buffers (specification, section Enqueue
+  crossbar at 64 racks). The release is not changed.
+- The bound of 0.98 on local enqueue in ``workload_off`` has no basis in the
+  queue depths, which give 1.000 at both sizes, and its stated reason (local
+  queues of the racks behind the uplink running full) is wrong: the stalls
+  come from the crossbar's local buffers (specification, section Local
+  enqueue with one uplink out of service). Over 200 draws at 48 racks the
+  lowest figure was 0.987. The 0.996 that sign-off read came from the
+  baseline run of its mutants check, where the bench's buffer-manager and
+  fabric models draw from one random state in another order. The release
+  1.1 bench keeps 0.98.
