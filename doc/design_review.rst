@@ -398,8 +398,8 @@ register, port and SRAM read budgets.
      - minor
      - The views check reads the level's own files (``make
        rss64-views-check``).
-     - ``make rss64-views-check`` on the layout at the fixed outline (at
-       most -3.9 ps of difference)
+     - ``make rss64-views-check`` on runs ``r64b`` and ``r64d`` (at most
+       -3.9 and -4.9 ps of difference)
    * - R5-6
      - The outline rested on runs that were not recorded, and its table
        gave 56.0% as expected where the layout at that outline had routed

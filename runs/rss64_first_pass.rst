@@ -145,8 +145,9 @@ whole net, and here the inverted output of one chain flop also feeds three
 gates' enables. The bench now holds each gate's latch to its test enable,
 and still finds a broken chain and a lost test enable on both levels. The
 placed netlist is equal to the RTL (equivalence, 50 s on ``r64b``'s), and
-the slow model of the views differs from the routed block by at most
--3.9 ps.
+the slow model of the views (``make rss64-views``, 41 s) differs from the
+routed block by at most -4.9 ps (``dlv_desc[4]`` setup; -3.9 ps on
+``r64b``). The DEF of ``r64d`` has the SHA-256 ``fd209235469f3ac9``.
 
 Sign-off of r64d
 ----------------
