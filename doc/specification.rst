@@ -892,7 +892,7 @@ Testbench at 64 racks
 
 The testbench at 64 racks (``rss64/tb.patch``) holds every run of the
 release 1.1 testbench with the same goals, the 0.98 bound of
-``workload_off`` included, and differs from it in three places:
+``workload_off`` included, and differs from it in four places:
 
 - The credit rounds of the ``reservation`` run take no more backlog
   in a slot than a 100-cycle slot can enqueue (``slot_period - 24``). At 64
@@ -902,6 +902,11 @@ release 1.1 testbench with the same goals, the 0.98 bound of
   covered 48.
 - The ``errors`` run leaves out the uplink words for destinations past the
   last rack, which a six-bit field cannot reach at 64 racks.
+- The relay drops of the ``errors`` run are aimed at destinations
+  ``6D + 4``, 2, ``2D + 2`` and ``4D + 4`` (52, 2, 18 and 36), so that they
+  fall in banks 6, 0, 2 and 4 as at 48 racks, and the run takes the rack
+  number from ``+rack=N``. A second ``errors`` run as rack 14 reaches
+  destination 36 through uplink 6, which racks 5 and 42 never do.
 
 Every run of ``rss64/design.json`` passes on the frozen RTL. The workloads
 measured, in runs of seed 1 at 1.176 ns with 64-cycle slots:

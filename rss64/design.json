@@ -67,6 +67,7 @@
       "+test=bank_burst",
       "+test=registers,uplink_off_register",
       "+test=errors",
+      "+test=errors +rack=14",
       "+test=uplink_out",
       "+test=workload_off",
       "+test=random +seed=1"

@@ -79,7 +79,8 @@ of eight neighbors held that bank's write port. Over seeds 1 to 100, 45 read
 below 1.0 (lowest 0.965); at 48 racks the release 1.1 bench gives 29 (lowest
 0.985). ``rss64/rtl.patch`` gives the derivative's buffers ten entries, with
 which none of the 100 seeds reads below 1.0. The bench at 64 racks needed
-three changes of its own (specification, section Testbench at 64 racks).
+three changes of its own (specification, section Testbench at 64 racks), and
+a fourth after the sign-off of ``r64d`` (below).
 The ``offers,reservation`` failure was the reservation run's credit rounds,
 which queued more backlog than a 100-cycle slot can enqueue at 64 racks.
 
@@ -184,6 +185,32 @@ stands in ``signoff/pending``. The mutants check left four survivors: the
 inverted bit 0 of bank 2's write destination and bank 4's write slot
 stuck closed in the enqueue crossbar, and in the grant engine the
 destination compare of ``next_dec`` stuck at 0 and ``reserved0`` stuck at 1.
+
+At 64 racks the relay drops of the ``errors`` run fell in banks 5, 0, 1 and
+3, so no drop passed through the write destination of banks 2 and 4, and the
+bench ran only as racks 5 and 42, which never meet destination 36 through
+uplink 6. The drops now fall in banks 6, 0, 2 and 4 as at 48 racks, and a
+second ``errors`` run as rack 14 was added. Each of the three mutants, made
+by hand in a copy of the RTL, fails the bench in both simulators, and the
+unchanged RTL passes every run. Sign-off's bench, coverage and mutants
+checks were then run again on the same RTL (``--only
+bench,coverage,mutants``, 8 minutes):
+
+::
+
+  PASS  bench        17 of 17 items passed
+  PASS  coverage     3 of 3 items passed
+  PASS  mutants      2 of 2 items passed
+        pass mutants:all  100 % (at least 85), 30 of 30 caught (2 others proved equivalent)
+        pass mutants:control  95 % (at least 70), 19 of 20 caught (1 others proved equivalent)
+        note: survivor 98 (control): rss_grant.v:708: 'reserved0[d] <= next_reserved0[d]' stuck at 1, in the logic of grant.reserved0
+
+The one survivor keeps ``reserved0[52]`` through a core reset instead of
+clearing it. It is held equivalent by argument, not by a proof: the entry is
+read only while ``table_valid0`` of its bank is set, the reset clears that
+flag, and the only write that sets it again, a table write of bank 6, also
+writes the entry. It stays listed as a survivor.
+
 
 .. image:: rss64_routed.png
    :width: 600
