@@ -63,8 +63,7 @@
       "+test=offers,reservation",
       "+test=delivery_stall",
       "+test=core_reset,fabric_reset",
-      "+test=enq_full",
-      "+test=bank_burst",
+      "+test=enq_full,bank_burst",
       "+test=registers,uplink_off_register",
       "+test=errors",
       "+test=errors +rack=14",
