@@ -906,7 +906,8 @@ release 1.1 testbench with the same goals, the 0.98 bound of
   ``6D + 4``, 2, ``2D + 2`` and ``4D + 4`` (52, 2, 18 and 36), so that they
   fall in banks 6, 0, 2 and 4 as at 48 racks, and the run takes the rack
   number from ``+rack=N``. A second ``errors`` run as rack 14 reaches
-  destination 36 through uplink 6, which racks 5 and 42 never do.
+  destination 36 through uplink 6, which racks 5 and 42 never do. To keep
+  to twelve runs, ``enq_full`` and ``bank_burst`` share one.
 
 Every run of ``rss64/design.json`` passes on the frozen RTL. The workloads
 measured, in runs of seed 1 at 1.176 ns with 64-cycle slots:

@@ -190,15 +190,18 @@ At 64 racks the relay drops of the ``errors`` run fell in banks 5, 0, 1 and
 3, so no drop passed through the write destination of banks 2 and 4, and the
 bench ran only as racks 5 and 42, which never meet destination 36 through
 uplink 6. The drops now fall in banks 6, 0, 2 and 4 as at 48 racks, and a
-second ``errors`` run as rack 14 was added. Each of the three mutants, made
+second ``errors`` run as rack 14 was added, with ``enq_full`` and
+``bank_burst`` joined in one run to stay within the twelve runs that
+sign-off's design check allows (a first CI run failed on thirteen). Each of the three mutants, made
 by hand in a copy of the RTL, fails the bench in both simulators, and the
 unchanged RTL passes every run. Sign-off's bench, coverage and mutants
 checks were then run again on the same RTL (``--only
-bench,coverage,mutants``, 8 minutes):
+design,bench,coverage,mutants``, 8 minutes):
 
 ::
 
-  PASS  bench        17 of 17 items passed
+  PASS  design       14 of 14 items passed
+  PASS  bench        16 of 16 items passed
   PASS  coverage     3 of 3 items passed
   PASS  mutants      2 of 2 items passed
         pass mutants:all  100 % (at least 85), 30 of 30 caught (2 others proved equivalent)
