@@ -150,6 +150,12 @@ the slow model of the views (``make rss64-views``, 41 s) differs from the
 routed block by at most -4.9 ps (``dlv_desc[4]`` setup; -3.9 ps on
 ``r64b``). The DEF of ``r64d`` has the SHA-256 ``fd209235469f3ac9``.
 
+A clean checkout of commit ``ff542cd`` with an empty ``build/`` built the
+same ``rss64`` DEF (``fd209235469f3ac9``) with ``make rss64-layout`` (8.4
+minutes with both releases), passed ``make released`` (both releases'
+netlists and DEF files at their released SHA-256) and ``make
+rss64-checks``.
+
 Sign-off of r64d
 ----------------
 
