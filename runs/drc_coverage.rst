@@ -5,15 +5,16 @@ Sign-off's DRC runs the flow's ASAP7 KLayout deck on 114 of the die's 570 window
 (30 columns by 19 rows of 9.73 x 9.78 um) in each run, and ``--seed N``
 draws another 114. This record counts the windows of the release 1.0 GDS
 that complete, passing draws have checked, and gives the own check that
-stands in for the five windows that no draw picks.
+stands in for the four windows that no draw picks.
 
-Result: 565 of the 570 windows were checked by 55 complete sign-off draws
-(runs ``rss10d``, ``rss12d`` and ``rss13d``), every one ``PASS``. The
-other five windows were drawn by none of the seeds 0 to 292; ``make
-drc-rest`` ran the flow's ASAP7 deck on them (run ``rss13d``) and found no marker
-that sign-off judges. No window of the release GDS holds a judged marker, so
-release 1.0 stands and there is no release 1.0.1. The five windows stay an
-open item of sign-off, in ``signoff/pending`` as ``rss:drc:windows``.
+Result: 566 of the 570 windows were checked by 56 complete sign-off draws
+(runs ``rss10d``, ``rss12d``, ``rss13d`` and ``rss17d``), every one
+``PASS``. The other four windows were drawn by none of the seeds 0 to 296;
+``make drc-rest`` ran the flow's ASAP7 deck on them (runs ``rss13d`` and
+``rss17d``) and found no marker that sign-off judges. No window of the
+release GDS holds a judged marker, so release 1.0 stands and there is no
+release 1.0.1. The four windows stay an open item of sign-off, in
+``signoff/pending`` as ``rss:drc:windows``.
 
 The GDS
 -------
@@ -224,8 +225,9 @@ three lists:
   checked 565 of 570
   not checked: 28,3 29,5 2,10 29,11 2,15
 
-``runs/drc_windows_unreached.txt`` (written with ``--left``) lists those
-five windows (column,row from the south-west corner).
+Run ``rss17d`` (below) added 2,15. ``runs/drc_windows_unreached.txt``
+(written with ``--left``) lists the four windows left (column,row from the
+south-west corner).
 
 Choosing the seeds
 ------------------
@@ -249,7 +251,7 @@ five never:
 - 2,10, near the west edge, 7.5 of its 9.7 um width over the SRAM of queue 0
   (placed at x 21.654 to 30.584 um, y 75.6 to 117.6 um).
 
-The five windows: the own check
+The windows left: the own check
 -------------------------------
 
 The draws do not reach these windows at a cost that a seed search can plan:
@@ -300,5 +302,43 @@ How far it can be trusted:
   out as the abstract's own and this check lists among the rules that are
   not judged.
 - It is not sign-off: only ``SIGNOFF PASS`` signs the block off, and these
-  five windows stay open under the ``tool:`` row. The deck runs in its own
+  windows stay open under the ``tool:`` row. The deck runs in its own
   hierarchical mode with its own thread count here, not flat as in sign-off.
+
+Run rss17d
+----------
+
+The ``tool:`` row was tried again on a new machine with the same sign-off
+(1.6d, unchanged). The GDS was built again with ``make
+build/rss/final.gds`` from the same DEF (``c373c70146325f40``). Seeds 293 to
+296 were probed (``runs/drc_probes.txt``), and seed 293 drew 2,15, one of
+the five windows that no earlier seed had drawn. Its complete draw, ``signoff
+run signoff/rss.toml --only drc --seed 293 --out build/drc/s293 -j 3``,
+gave ``PASS drc 3 of 3 items passed`` in 1,509 s with no violation:
+
+::
+
+  runs/drc_windows_rss17d.txt: 114 listed, 114 windows, 1 new, 566 so far
+  checked 566 of 570
+  not checked: 28,3 29,5 2,10 29,11
+
+``make drc-rest DRC_JUDGED=build/drc/s293/drc/violations.txt`` then ran the
+deck on the four windows left, with the same result as in ``rss13d`` for
+each, and ``make drc-rest-bad`` failed on the planted bar as before:
+
+::
+
+  window 2,10: zone 18.47 96.77 30.20 108.55 um, 258 rules run, 228 markers in the zone, 0 judged in the windows
+    not judged by sign-off: M8.W.2 36, V2.M3.AUX.2 36, V4.M5.AUX.2 16, V5.M6.AUX.2 27, V6.M7.AUX.2 16, V7.M8.AUX.2 68
+  window 28,3: zone 271.56 28.33 283.30 40.11 um, 258 rules run, 618 markers in the zone, 0 judged in the windows
+    not judged by sign-off: M8.W.2 108, V2.M3.AUX.2 108, V5.M6.AUX.2 54, V7.M8.AUX.2 108
+  window 29,5: zone 281.30 47.88 293.03 59.66 um, 258 rules run, 619 markers in the zone, 0 judged in the windows
+    not judged by sign-off: M8.W.2 109, V2.M3.AUX.2 108, V5.M6.AUX.2 55, V7.M8.AUX.2 110
+  window 29,11: zone 281.30 106.55 293.03 118.32 um, 258 rules run, 462 markers in the zone, 0 judged in the windows
+    not judged by sign-off: M8.W.2 108, V2.M3.AUX.2 108, V5.M6.AUX.2 54, V7.M8.AUX.2 108
+  4 windows: 0 judged markers
+  
+  real	4m37.625s
+  user	4m34.357s
+
+The four windows stay under the ``tool:`` row.

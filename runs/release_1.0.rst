@@ -120,13 +120,13 @@ Open items
 ----------
 
 - DRC ran on 114 of the die's 570 windows, as sign-off samples them. With
-  54 more draws of the release GDS (runs ``rss10d``, ``rss12d`` and
-  ``rss13d``, ``runs/drc_coverage.rst``), all passing, 565 windows are
-  checked by sign-off and clean. The other five were picked by none of the
-  seeds 0 to 292; they stay open in ``signoff/pending`` as a ``tool:`` row,
-  and the flow's ASAP7 deck run on them by the own check ``make drc-rest`` found no
-  marker that sign-off judges. Every window of the release GDS has so been
-  checked once, 565 of them by sign-off. No marker was found, so there is no
+  55 more draws of the release GDS (runs ``rss10d``, ``rss12d``,
+  ``rss13d`` and ``rss17d``, ``runs/drc_coverage.rst``), all passing, 566
+  windows are checked by sign-off and clean. The other four were picked by
+  none of the seeds 0 to 296; they stay open in ``signoff/pending`` as a
+  ``tool:`` row, and the flow's ASAP7 deck run on them by the own check
+  ``make drc-rest`` found no marker that sign-off judges. Every window of the
+  release GDS has so been checked once, 566 of them by sign-off. No marker was found, so there is no
   release 1.0.1.
 - 87 of the 87,749 compare points of the ``rtl`` check rest on random
   simulation rather than a proof.

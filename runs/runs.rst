@@ -206,6 +206,18 @@ cell area after the last stage reached, without fill.
      - 0 in each draw; 565 of 570 windows checked by sign-off over all
        draws; 0 judged markers in the other 5 by the own check
      - 56.6% utilization routed
+   * - rss17d
+     - the GDS of the release 1.0 sources, the same DEF, on another machine
+     - 292.0 x 185.8
+     - DRC alone, seeds 293 to 296 probed and the draw of seed 293, which
+       picked window 2,15, and the flow's ASAP7 deck on the 4 windows left
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0 in the draw; 566 of 570 windows checked by sign-off over all
+       draws; 0 judged markers in the other 4 by the own check
+     - 56.6% utilization routed
    * - eco1
      - release 1.1, the change on the routed database of ``rss10``
      - 292.0 x 185.8
@@ -322,7 +334,7 @@ Records
   ``rss8_reports.rst``, the excerpts of the reports.
 - ``views_check.rst``: the slow model against the routed block.
 - ``drc_coverage.rst``: the windows of the release 1.0 GDS that DRC draws
-  have checked (``rss10d``, ``rss12d``, ``rss13d``), and the own check of
+  have checked (``rss10d``, ``rss12d``, ``rss13d``, ``rss17d``), and the own check of
   the five windows that no draw picks; ``drc_windows_*.txt`` and
   ``drc_probes.txt`` are its window lists.
 - ``eco_uplink_off.rst``: the release 1.1 change on the routed release 1.0
