@@ -980,9 +980,12 @@ banks, occupancy, reservations and pending counts in the grant engine, and
 counts, flags and offer snapshots in the enqueue port, with the two grant
 lanes that are idle at 48 racks. The ten-entry local buffers add the 1,288
 registers between the two syntheses at 64 racks. The planned size of
-``rss64`` in the specification's limits is 100,000 cells, as for ``rss``,
-which sets a ceiling of 150,000 synthesized cells. The frozen RTL is 4,901
-cells below it (the first synthesis was 9,611 below).
+``rss64`` in the specification's limits is 293,000 cells, twice the estimate
+of 146,500 cells made for the derivative. The requirement's estimate of about
+50,000 cells was made for the design at its planned size and does not hold
+at 64 racks, where the per-destination state grows with the rack count. The
+sign-off ceiling is half as much again, 439,500 synthesized cells. No cell
+is added or removed to reach a count.
 
 Floorplan and outline of rss64
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1058,10 +1061,9 @@ unit is the same file. Its synthesis and layout run the same flow scripts in
 utilization, aspect and bank row height) in ``rss64/settings.tcl`` where
 those of ``rss`` are in ``flow/rss_settings.tcl``. The settings hold the
 routed cell area of ``r64c`` rounded to 31,200 um2, which gives the same
-outline. Its sign-off configuration has the same locked limits as ``rss``
-apart from the die area, which joins them before closure. Until then the
-configuration holds the outline as a goal of its own, a die area of at most
-63,697 um2.
+outline. Its locked limits are those of ``rss`` with two differences: the
+planned size of 293,000 cells (`Size of rss64`_) and the outline, held as a
+goal of a die area of at most 63,697 um2.
 
 Nothing that releases 1.0 and 1.1 are built from changes, so their
 synthesized netlists and DEF files keep their released hashes.

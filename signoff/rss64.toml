@@ -9,12 +9,6 @@ synth = "build/rss64/synth.v"
 def = "build/rss64/final.def"
 gds = "build/rss64/final.gds"
 
-# The outline fixed from the first pass (rss64/settings.tcl), held here until
-# it joins the locked limits.
-[[goal]]
-figure = "die_area_um2"
-max = 63697
-
 [[mode]]
 name = "func"
 sdc = ["constraints/rss_func.sdc"]
