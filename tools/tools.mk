@@ -55,14 +55,32 @@ SIM_DIR ?= $(SYNTH_DIR)/sim
 SIM_ARGS ?= +test=workload
 SIM_PERIOD ?= +period_ns=1.176
 SIM_SEED ?= 1
-SIM_OPTIONS = --top $(BENCH_TOP) --timescale 1ns/1ps --threads $(TOOL_THREADS) --cache $(SIM_DIR)/cache
+# monitors that run as tops of their own beside the bench, and their files
+SIM_TOPS ?=
+SIM_FILES ?=
+SIM_LOG ?= $(SIM_DIR)/rtl.log
+SIM_OPTIONS = --top $(BENCH_TOP) $(addprefix --top ,$(SIM_TOPS)) --timescale 1ns/1ps --threads $(TOOL_THREADS) --cache $(SIM_DIR)/cache
 
-.PHONY: sim sim-gates
-sim: $(RTL_FILES) $(BENCH_FILES)
+.PHONY: sim sim-gates sim-seeds
+sim: $(RTL_FILES) $(BENCH_FILES) $(SIM_FILES)
 	mkdir -p $(SIM_DIR)
-	poppy sim $(SIM_OPTIONS) $(RTL_FILES) $(MACRO_MODELS) $(CELL_MODELS) $(BENCH_FILES) \
-	  $(SIM_ARGS) $(SIM_PERIOD) > $(SIM_DIR)/rtl.log 2>&1; status=$$?; tail -12 $(SIM_DIR)/rtl.log; \
-	  test $$status -eq 0 && grep -q '^BENCH PASS' $(SIM_DIR)/rtl.log && ! grep -q '^BENCH FAIL' $(SIM_DIR)/rtl.log
+	poppy sim $(SIM_OPTIONS) $(RTL_FILES) $(MACRO_MODELS) $(CELL_MODELS) $(BENCH_FILES) $(SIM_FILES) \
+	  $(SIM_ARGS) $(SIM_PERIOD) > $(SIM_LOG) 2>&1; status=$$?; tail -12 $(SIM_LOG); \
+	  test $$status -eq 0 && grep -q '^BENCH PASS' $(SIM_LOG) && ! grep -q '^BENCH FAIL' $(SIM_LOG)
+
+# One run for each of SIM_SEEDS, SIM_JOBS at a time on one thread each, into
+# $(SIM_DIR)/seeds/$(SIM_TAG)_SEED.log. A first run fills the compile cache,
+# which the others then only read. The runs' verdicts are not judged here.
+SIM_SEEDS ?= $(shell seq 1 100)
+SIM_JOBS ?= 6
+SIM_TAG ?= run
+SIM_ONE = poppy sim --top $(BENCH_TOP) --timescale 1ns/1ps --threads 1 --cache $(SIM_DIR)/cache_$(SIM_TAG) \
+  $(RTL_FILES) $(MACRO_MODELS) $(CELL_MODELS) $(BENCH_FILES) $(SIM_ARGS) $(SIM_PERIOD)
+sim-seeds: $(RTL_FILES) $(BENCH_FILES)
+	rm -rf $(SIM_DIR)/seeds/$(SIM_TAG)_* && mkdir -p $(SIM_DIR)/seeds
+	$(SIM_ONE) +seed=0 > $(SIM_DIR)/seeds/$(SIM_TAG)_warm.log 2>&1 || true
+	printf '%s\n' $(SIM_SEEDS) | xargs -P $(SIM_JOBS) -I@ sh -c '$(SIM_ONE) +seed=@ > $(SIM_DIR)/seeds/$(SIM_TAG)_@.log 2>&1; true'
+	rm -rf $(SIM_DIR)/seeds/$(SIM_TAG)_warm.log $(SIM_DIR)/cache_$(SIM_TAG)
 
 $(SIM_DIR)/cells.v:
 	mkdir -p $(SIM_DIR)
