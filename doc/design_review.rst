@@ -17,7 +17,8 @@ floorplan, grant pipeline and latency at eight rows a bank, ``UPLINK_OFF`` at
 a reviewer who had no part in it. The reviewer recomputed the outline, pin
 counts, straps, slot bound, relay drain and word fields, walked an uplink out
 of service and a slot through the grant pipeline at 64 racks, and found R5-1
-to R5-8. Each finding below was worked as a
+to R5-8. The steady-state measurement of the throughput and the comparison
+of the testbench's forms for ``rss64`` found R6-1 and R6-2. Each finding below was worked as a
 concrete case, and the plan was fixed as shown. Bench runs are named by their
 ``+test=`` argument (see ``tests/README.rst``), and model checks by their
 file in ``model/``.
@@ -424,3 +425,35 @@ register, port and SRAM read budgets.
        notes say that the chip's address map tells the blocks apart and
        that firmware takes the rack count from the chip's configuration.
      - none
+   * - R6-1
+     - The throughput goal was measured over 16 slots that end while the
+       local occupancy still grows. In a 64-slot run of the saturated
+       workload the local enqueue fell to 0.71 per cycle at 64 racks with
+       six-entry crossbar buffers (0.79 at 48) once the local queues had
+       filled, and to 0.654 with the ten-entry buffers of ``rss64`` in
+       steady state.
+     - serious
+     - ``workload`` now runs at the rated load, where relay enqueue reaches
+       about one per cycle without every neighbor saturated, and measures 32
+       slots after the occupancy has levelled. ``rss64`` sustains one per
+       cycle on all three paths there (every seed of 100), so its RTL stays
+       frozen. The saturated traffic stays as ``workload_saturated`` with
+       bounds derived in the specification. It misses them, through link
+       credits that wait behind relay words at the receive ports, and the
+       miss is listed in ``signoff/pending``.
+     - ``workload`` in sign-off; ``make rss64-sustained`` and ``make
+       rss64-seeds``; ``make sustain48-sustained`` and ``make
+       sustain48-seeds`` at 48 racks
+   * - R6-2
+     - The fabric model and the buffer manager drew from one random state in
+       two processes on one clock event. Seed 1 of ``workload_off`` at 48
+       racks read 1.000 on the RTL and 0.996 in the flattened form that the
+       mutants check simulates, because the two forms ran the processes in
+       the other order and so made other traffic.
+     - minor
+     - In the testbench of ``rss64`` each model has a random state and a
+       descriptor serial of its own. Releases 1.0 and 1.1 keep the common
+       state.
+     - ``make rss64-traces``: equal port traces of ``workload``,
+       ``workload_window`` and ``workload_off`` for the RTL in both
+       simulators and the flattened RTL; ``make rss64-traces-bad``

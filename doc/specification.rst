@@ -604,8 +604,8 @@ them, and they are more frequent with every uplink in service. The 200 draws
 of the table are seeds 1 to 100 in each of the two draw orders described
 below.
 
-The release 1.1 testbench keeps the bound of 0.98 in ``workload_off``, and
-the testbench at 64 racks inherits it. This is a weakness of release 1.1,
+The release 1.1 testbench keeps the bound of 0.98 in ``workload_off``. The
+testbench at 64 racks holds the derived bound of 1.0. This is a weakness of release 1.1,
 since the bound is looser than the goal of 1.0 for a reason that does not
 hold. The ``workload`` of releases 1.0 and 1.1 has a weakness of its own: at
 48 racks seed 1 reads a local enqueue of 1.000, but 29 of 100 seeds read
@@ -628,17 +628,14 @@ random state and descriptor serial for the buffer manager the two forms, and
 the RTL in both simulators, match at every port over all 2,372 cycles and
 read 1.000. The design behaves the same in both forms, and the difference is
 in the traffic, where one of the two draws put a crossbar stall inside the
-window. The testbench of the repository keeps the common state.
+window. The testbenches of releases 1.0 and 1.1 keep the common state. The
+testbench at 64 racks gives each model its own (`Testbench at 64 racks`_).
 
 The window measures before the local queues saturate under the testbench's
-traffic. Local dequeue in seed 1 stays below one per cycle, so local
-occupancy grows through the window. In a 64-slot run of seed 1 with an
-instrumented copy of the testbench, once the local queues had saturated
-(slots 49 to 72), ``workload_off`` read about 0.77 local enqueues per cycle
-at 48 racks and 0.69 at 64 racks with six-entry buffers, and ``workload``
-0.79 and 0.71. Whether the goal of one local enqueue per cycle holds in
-steady state under this traffic is an open point, which the 16-slot window
-does not settle.
+traffic, in which every neighbor is saturated and relay enqueue reads about
+1.5 per cycle. Local dequeue then stays below one per cycle, so local
+occupancy grows through the window. `Sustained throughput at 64 racks`_
+measures both levels in steady state, at the rated load and saturated.
 
 Pipeline and latency
 --------------------
@@ -891,8 +888,7 @@ Testbench at 64 racks
 ~~~~~~~~~~~~~~~~~~~~~
 
 The testbench at 64 racks (``rss64/tb.patch``) holds every run of the
-release 1.1 testbench with the same goals, the 0.98 bound of
-``workload_off`` included, and differs from it in four places:
+release 1.1 testbench and differs from it as follows:
 
 - The credit rounds of the ``reservation`` run take no more backlog
   in a slot than a 100-cycle slot can enqueue (``slot_period - 24``). At 64
@@ -906,36 +902,349 @@ release 1.1 testbench with the same goals, the 0.98 bound of
   ``6D + 4``, 2, ``2D + 2`` and ``4D + 4`` (52, 2, 18 and 36), so that they
   fall in banks 6, 0, 2 and 4 as at 48 racks, and the run takes the rack
   number from ``+rack=N``. A second ``errors`` run as rack 14 reaches
-  destination 36 through uplink 6, which racks 5 and 42 never do. To keep
-  to twelve runs, ``enq_full`` and ``bank_burst`` share one.
+  destination 36 through uplink 6, which racks 5 and 42 never do.
+- The fabric model, the buffer manager and the rest of the testbench each
+  draw from a random state and a descriptor serial of their own. The two
+  models draw in processes of their own on one clock event, whose order a
+  simulator may choose, and with one common state the traffic, not the
+  design, differed between the RTL and its flattened form.
+- ``workload`` runs at the rated load and measures in steady state, the
+  16-slot window under saturated traffic becomes the run
+  ``workload_window``, and the run ``workload_saturated`` measures the
+  saturated traffic in steady state (`Sustained throughput at 64 racks`_).
+- ``workload_off`` holds local enqueue to the derived bound of 1.0 in place
+  of 0.98 (`Local enqueue with one uplink out of service`_).
 
-Every run of ``rss64/design.json`` passes on the frozen RTL. The workloads
-measured, in runs of seed 1 at 1.176 ns with 64-cycle slots:
+Sign-off allows twelve runs. They are ``workload``, ``workload_window``,
+``slot_boundary`` with ``delivery_stall``, ``offers`` with ``reservation``,
+``core_reset`` with ``fabric_reset``, ``enq_full`` with ``bank_burst``,
+``registers`` with ``uplink_off_register``, ``uplink_out``, ``errors``,
+``errors`` as rack 14, ``workload_off`` and ``random``. The run
+``workload_saturated`` misses its bounds and is run by ``make
+rss64-sustained`` outside sign-off, as a listed miss. Two tops of the
+project's own sit beside the testbench outside sign-off and read it by
+hierarchical names: ``tests/port_trace.sv`` writes every transfer at the
+block's ports, and ``tests/rss64_port_usage.sv`` counts what each transmit
+port does.
+
+With the separate random states the port traces of ``workload``,
+``workload_window`` and ``workload_off`` (seed 1) are equal, byte for byte,
+for the RTL in the project's simulator, the RTL in Verilator and the RTL
+flattened by Yosys in Verilator, the form that sign-off's mutants check
+simulates (``make rss64-traces``, 3,858, 2,321 and 2,349 cycles). Traces of
+seeds 1 and 2 differ (``make rss64-traces-bad``). The flattened form was not
+run in the project's simulator, where it reads unknown descriptor values
+from cycle 64 on.
+
+The runs cost little in simulation. In the sign-off's Verilator build each
+RTL run takes under half a second; a netlist run of the earlier 24-slot
+``workload`` took 9.3 s of one core, so the 48-slot ``workload`` takes about
+twice that, and the netlist simulation of all runs, from four start states
+on two netlists, is dominated by its builds. The RTL runs in the project's
+simulator take 1 to 3 s each.
+
+Sustained throughput at 64 racks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The requirement of one descriptor per cycle on local enqueue, relay enqueue
+and dequeue is measured at the rated load in steady state. In a fabric of
+identical racks at the rated load, a rack's relay enqueue is the indirect
+share of the other racks' local traffic, at most about one per cycle. Three
+runs carry sustained traffic. Each offers one local descriptor a cycle to a
+uniformly chosen destination whose ``enq_full`` is low, delivers one
+descriptor in seven cycles on each uplink, keeps every ``up_tx_ready`` high
+and uses 64-cycle slots. They differ in what the neighbors offer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Neighbors' offers
+     - Slots before the window
+     - Window, slots
+     - FIGURE names
+   * - ``workload``
+     - rated load: the eight neighbors together offer 75 descriptors a slot
+       on average, one at a time, each to a destination that the neighbor
+       does not meet, so relay enqueue can reach 1.17 per cycle
+     - 16
+     - 32
+     - ``local_enqueue_per_cycle`` and the others of `Throughput`_, which
+       the goals read, and ``local_occupancy``, ``relay_occupancy``
+   * - ``workload_window``
+     - saturated: 16 for every destination that the neighbor does not meet
+     - 8
+     - 16
+     - ``window16_local_enqueue_per_cycle`` and so on
+   * - ``workload_saturated``
+     - saturated
+     - 64
+     - 32
+     - ``saturated_local_enqueue_per_cycle`` and so on
+
+Each run prints the local and relay occupancy at every slot. A run whose
+mean occupancy over the last eight slots of its window exceeds that over the
+first eight by more than 0.02 per cycle of the window fails, because its
+enqueue rates would then overstate the sustained rates by as much.
+
+Occupancy at the slot boundary, seed 1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slot
+     - 1
+     - 8
+     - 16
+     - 24
+     - 32
+     - 48
+     - 64
+     - 80
+     - 96
+   * - ``workload``, local
+     - 54
+     - 41
+     - 33
+     - 44
+     - 36
+     - 32
+     -
+     -
+     -
+   * - ``workload``, relay
+     - 0
+     - 283
+     - 318
+     - 288
+     - 281
+     - 296
+     -
+     -
+     -
+   * - ``workload_saturated``, local
+     - 54
+     - 40
+     - 49
+     - 125
+     - 279
+     - 674
+     - 686
+     - 697
+     - 685
+   * - ``workload_saturated``, relay
+     - 0
+     - 340
+     - 613
+     - 809
+     - 853
+     - 880
+     - 868
+     - 870
+     - 874
+
+At the rated load both levels settle within eight slots. Over the window
+the local occupancy lies between 29 and 63 (mean 48.8) and the relay
+occupancy between 214 and 314 (mean 259.6). Saturated, the local queues fill
+until about slot 48. Over the window the local occupancy lies between 646
+and 771 (mean 730.3), around the 12 (``RACKS`` - 1) = 756 at which every
+destination is flagged, and the relay occupancy between 756 and 876 (mean
+783.5).
+
+Rated load
+^^^^^^^^^^
+
+.. list-table:: ``workload``, RTL at 1.176 ns, window of slots 17 to 48
+   :header-rows: 1
+
+   * - FIGURE
+     - Seed 1
+     - Seeds 1 to 100, lowest (seed), median, highest
+   * - ``local_enqueue_per_cycle``
+     - 1.000
+     - 1.000, 1.000, 1.000
+   * - ``relay_enqueue_per_cycle``
+     - 1.126
+     - 1.077 (89), 1.130, 1.189
+   * - ``dequeue_per_cycle``
+     - 2.137
+     - 2.089 (56), 2.127, 2.192
+   * - ``exchange_latency_cycles``
+     - 10
+     - 10 in every seed
+   * - ``delivery_per_cycle``
+     - 1.100
+     - 1.082 (61), 1.094, 1.101
+
+Every seed passes, so ``rss64`` sustains one descriptor per cycle on each of
+the three paths at the rated load in steady state, and its RTL stays as
+frozen. The same spread for ``workload_off`` reads a local enqueue of 1.000
+in every seed (relay 1.419 to 1.524, dequeue 1.860 to 2.003), and for
+``workload_window`` 99 of 100 seeds read 1.000 and seed 88 reads 0.988
+(`Enqueue crossbar at 64 racks`_), a listed weakness of that run.
+
+Saturated traffic
+^^^^^^^^^^^^^^^^^
+
+The bounds of ``workload_saturated`` follow from the schedule, the queue
+depths, the dequeue order and the bank port:
+
+1. A neighbor offers 16 for each destination, and the grant engine grants up
+   to ``8 CAP`` = 16 for a destination in a slot, so every relay queue is
+   full when its destination is met.
+2. Each uplink sends its neighbor's relay queue first, then the local queue
+   of that neighbor, then granted indirect words.
+3. In a 64-cycle slot an uplink spends eight cycles on offer words, eight
+   on accept words, at most 11 on link-credit words (one for each delivery
+   received, at one in seven cycles, and one at the start) and two at the
+   slot boundary. That leaves 35 cycles for descriptors, more than the 32
+   that a full relay queue and a full local queue need.
+4. The neighbor's bank serves the uplink's 32 reads and at most 16 relay
+   and 8 local writes in a slot, 56 accesses in the 59 cycles that the
+   boundary leaves for reads.
+5. Every relay queue therefore drains its 16 entries at each meeting, which
+   allows ``16 (RACKS - 1) / (64 D)`` = 1.969 relay descriptors per cycle
+   at 64 racks (1.958 at 48). Every local queue drains at its meeting, so
+   local enqueue keeps the offered one per cycle, and dequeue carries the
+   sum.
+
+The run holds local enqueue to at least 1.0, relay enqueue to the drain
+capacity less 0.07 (1.899) and dequeue to the capacity plus 0.93 (2.899).
+The 0.07 allows for the swing of the relay occupancy over the window.
+
+.. list-table:: ``workload_saturated``, RTL at 1.176 ns, window of slots 65 to 96
+   :header-rows: 1
+
+   * - FIGURE
+     - Bound
+     - Seed 1
+     - Seeds 1 to 100, lowest (seed), median, highest
+   * - ``saturated_local_enqueue_per_cycle``
+     - 1.0
+     - 0.654
+     - 0.616 (57), 0.644, 0.687
+   * - ``saturated_relay_enqueue_per_cycle``
+     - 1.899
+     - 1.670
+     - 1.650 (31), 1.676, 1.698
+   * - ``saturated_dequeue_per_cycle``
+     - 2.899
+     - 2.322
+     - 2.287 (57), 2.319, 2.359
+
+Every seed misses all three bounds. The miss is listed in
+``signoff/pending`` as ``rss64_saturated``.
+
+The derivation leaves out the link credits of delivery-class words, and
+they cause the miss. A relay word for the neighbor and a direct word are
+both of the delivery class at the neighbor, and such a word waits at the
+head of the transmit buffer until a link credit is there. The counts below
+come from ``make rss64-sustained``, which runs seed 1 of ``workload`` and
+``workload_saturated`` with ``tests/rss64_port_usage.sv``. They are cycles
+per uplink and slot over each window, averaged over the eight uplinks, with
+the range over the uplinks.
+
+.. list-table:: Transmit ports, cycles per uplink and slot
+   :header-rows: 1
+
+   * - Count
+     - ``workload``, slots 17 to 48
+     - ``workload_saturated``, slots 65 to 96
+   * - offer, accept and link-credit words
+     - 7.88, 7.88, 8.83
+     - 7.88, 7.88, 8.03
+   * - relay words
+     - 9.09
+     - 13.34 (11.91 to 14.00)
+   * - direct words
+     - 1.64
+     - 4.69 (3.31 to 8.12)
+   * - indirect words
+     - 6.36
+     - 0.53 (0.12 to 1.12)
+   * - idle, delivery-class word waits for a link credit
+     - 1.43
+     - 10.52 (5.16 to 15.34)
+   * - idle, transmit buffer empty
+     - 11.03
+     - 1.28
+   * - idle, waiting for the offer bus at the slot start
+     - 6.89
+     - 6.89
+   * - dequeue read refused, transmit buffer without room
+     - 16.96
+     - 29.59 (23.06 to 34.00)
+   * - neighbor's link-credit word held at ``up_rx``
+     - 0.92
+     - 6.30 (0.00 to 11.34)
+   * - mean occupancy at the slot start, local and relay
+     - 47.1, 259.3
+     - 724.2, 782.1
+
+Under saturated relay traffic the receive port of an uplink holds a relay
+word while the uplink's four-entry relay buffer toward the enqueue crossbar
+is full, and the neighbor's next word, often its link-credit word, waits
+behind it at ``up_rx``. The delivery-class word at the head of the
+transmit buffer then waits for that credit, the buffer fills, and the
+dequeue network gives the uplink no read. Relay words come first, so the
+relay queues still send 13.3 of their 16 entries a meeting, and the local
+queues get 4.7 direct and 0.5 indirect words per uplink and slot, about 0.65
+local descriptors per cycle. The waits grow from uplink 0 to uplink 7. At
+the rated load the same waits take 1.4 and 0.9 cycles a slot, and the ports
+stand idle for want of work 11 cycles a slot.
+
+Saturated relay traffic is beyond the rated load, and the order of relay,
+direct and indirect words is the requirement's. A design that met the
+saturated bounds would have to let indirect words pass a delivery-class word
+that waits for a credit, or keep credit words from waiting behind relay
+words at the receive port. Both change the uplink slice and the dequeue
+network under the RTL freeze of ``rss64``, and the rated load needs neither,
+so the miss stays listed with its cause.
+
+Two further limits come from reasoning and are not measured. The bench's
+neighbors return link credits without delay. A fabric link with a latency
+of ``L`` cycles each way lets an uplink send at most four delivery-class
+words per round trip of about ``2L + 5`` cycles, so that at ``L`` = 8 an
+uplink could send about 12 a 64-cycle slot, close to the 10.7 relay and
+direct words per slot that the rated load needs. The 16-slot window of
+``workload_window`` shows the crossbar stalls of `Enqueue crossbar at 64
+racks`_ once in 100 seeds.
+
+At 48 racks, on a copy of the release 1.1 sources whose testbench takes
+the same three runs (``tests/cases/release11_sustained.patch``, ``make
+sustain48-sustained`` and ``make sustain48-seeds``):
 
 .. list-table::
    :header-rows: 1
 
    * - FIGURE
-     - ``workload``, every uplink in service
-     - ``workload_off``, uplink 3 out of service
+     - Seed 1
+     - Seeds 1 to 100, lowest (seed), median, highest
    * - ``local_enqueue_per_cycle``
      - 1.000
-     - 1.000
+     - 0.994 (43), 1.000, 1.000; 19 seeds below 1.0
    * - ``relay_enqueue_per_cycle``
-     - 1.521
-     - 1.470
+     - 1.129
+     - 1.067 (9), 1.116, 1.160
    * - ``dequeue_per_cycle``
-     - 1.934
-     - 1.898
-   * - ``exchange_latency_cycles``
-     - 10
-     - 10
-   * - ``delivery_per_cycle``
-     - 0.962
-     - 0.854
-   * - ``relay_drain_per_cycle``
-     - not printed
-     - 1.141, against a capacity of 1.719
+     - 2.144
+     - 2.080 (87), 2.126, 2.176
+   * - ``saturated_local_enqueue_per_cycle``
+     - 0.810
+     - 0.754 (68), 0.787, 0.839
+   * - ``saturated_relay_enqueue_per_cycle``
+     - 1.610
+     - 1.585 (35), 1.616, 1.635
+   * - ``saturated_dequeue_per_cycle``
+     - 2.378
+     - 2.332 (2), 2.374, 2.430
+
+At the rated load 19 of 100 seeds of the release 1.1 function stall the
+local enqueue for one to twelve cycles in the window, through the six-entry
+local buffers of its enqueue crossbar (`Local enqueue with one uplink out
+of service`_). Three of them read 1.000 when rounded. The saturated run
+misses its bounds as at 64 racks. Both are weaknesses of releases 1.0 and
+1.1, whose testbenches and layouts are unchanged.
 
 Size of rss64
 ~~~~~~~~~~~~~

@@ -59,15 +59,15 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=slot_boundary",
+      "+test=workload_window",
+      "+test=slot_boundary,delivery_stall",
       "+test=offers,reservation",
-      "+test=delivery_stall",
       "+test=core_reset,fabric_reset",
       "+test=enq_full,bank_burst",
       "+test=registers,uplink_off_register",
+      "+test=uplink_out",
       "+test=errors",
       "+test=errors +rack=14",
-      "+test=uplink_out",
       "+test=workload_off",
       "+test=random +seed=1"
     ]

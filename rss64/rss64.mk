@@ -84,3 +84,111 @@ rss64-signoff: rss64-layout rss64-views
 	  signoff run $(R64_CONFIG) --out build/signoff/rss64 -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	  $(MAKE) --no-print-directory rss64-checks || status=1; \
 	  exit $$status
+
+# sustained throughput
+# The workload at the rated load and the saturated run, each with the count
+# of what every transmit port does (tests/rss64_port_usage.sv). The
+# saturated run misses its bounds (signoff/pending), so this target fails
+# until that is mended.
+R64_SUSTAIN := build/rss64_sustain
+R64_SIM = $(R64_MAKE) --no-print-directory SIM_DIR=$(R64_SUSTAIN)
+.PHONY: rss64-sustained rss64-seeds rss64-traces rss64-traces-bad
+
+rss64-sustained: $(R64_SRC)/patched.stamp
+	@status=0; for run in workload workload_saturated; do \
+	  echo "== $$run"; \
+	  $(R64_SIM) sim SIM_TOPS=rss_port_usage SIM_FILES=tests/rss64_port_usage.sv SIM_LOG=$(R64_SUSTAIN)/$$run.log \
+	    SIM_ARGS="+test=$$run +port_usage=$(R64_SUSTAIN)/$$run.usage" > /dev/null || status=1; \
+	  grep -E '^(FIGURE|ERROR|BENCH)' $(R64_SUSTAIN)/$$run.log; \
+	done; \
+	python3 tests/port_usage.py $(R64_SUSTAIN)/workload.usage 17 48 || status=1; \
+	python3 tests/port_usage.py $(R64_SUSTAIN)/workload_saturated.usage 65 96 || status=1; \
+	exit $$status
+
+# seeds 1 to 100 of the sustained runs
+R64_SPREAD_RUNS := workload workload_off workload_window workload_saturated
+
+rss64-seeds: $(R64_SRC)/patched.stamp
+	@status=0; for run in $(R64_SPREAD_RUNS); do \
+	  $(R64_SIM) sim-seeds SIM_TAG=$$run SIM_ARGS=+test=$$run > /dev/null || status=1; \
+	  python3 tests/seed_spread.py $(R64_SUSTAIN)/seeds $$run || status=1; \
+	done; exit $$status
+
+# port traces of the RTL in the project's simulator and in Verilator, and of
+# the flattened RTL in Verilator, compared byte for byte
+R64_TRACES := build/rss64_traces
+R64_TRACE_RUNS := workload workload_window workload_off
+R64_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(R64_JSON)"))["files"]))')
+R64_BENCH = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(R64_JSON)"))["bench"]["files"]))')
+R64_MODELS := $(R64_SRC)/rtl/fakeram7_256x34_model.v sim/ICGx1_ASAP7_75t_R.v
+VERILATE = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+  -Wno-MULTITOP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique -j 4 -o bench
+
+R64_FLATTEN = read_verilog -sv -lib $(R64_MODELS); read_slang --top rss64 --ignore-assertions $(R64_RTL); \
+  hierarchy -top rss64; proc; flatten; opt_clean; write_verilog -noattr $(R64_TRACES)/flat.v
+
+$(R64_TRACES)/flat.v: $(R64_SRC)/patched.stamp
+	mkdir -p $(R64_TRACES)
+	yosys -q -l $(R64_TRACES)/flat.log -p '$(R64_FLATTEN)'
+
+$(R64_TRACES)/rtl/bench: $(R64_SRC)/patched.stamp tests/port_trace.sv
+	mkdir -p $(R64_TRACES)
+	$(VERILATE) --Mdir $(R64_TRACES)/rtl $(R64_RTL) $(R64_MODELS) $(R64_BENCH) tests/port_trace.sv > $(R64_TRACES)/rtl.log 2>&1
+
+$(R64_TRACES)/flat/bench: $(R64_TRACES)/flat.v tests/port_trace.sv
+	$(VERILATE) --Mdir $(R64_TRACES)/flat $< $(R64_MODELS) $(R64_BENCH) tests/port_trace.sv > $(R64_TRACES)/flat_build.log 2>&1
+
+rss64-traces: $(R64_TRACES)/rtl/bench $(R64_TRACES)/flat/bench
+	@status=0; for run in $(R64_TRACE_RUNS); do \
+	  $(R64_MAKE) --no-print-directory sim SIM_DIR=$(R64_TRACES) SIM_TOPS=rss_port_trace SIM_FILES=tests/port_trace.sv \
+	    SIM_LOG=$(R64_TRACES)/$$run.log SIM_ARGS="+test=$$run +port_trace=$(R64_TRACES)/$$run.simulator" > /dev/null || status=1; \
+	  for form in rtl flat; do \
+	    $(R64_TRACES)/$$form/bench +verilator+seed+1 +verilator+rand+reset+2 +test=$$run +period_ns=1.176 \
+	      +port_trace=$(R64_TRACES)/$$run.$$form > $(R64_TRACES)/$$run.$$form.log 2>&1 || status=1; \
+	    if cmp -s $(R64_TRACES)/$$run.simulator $(R64_TRACES)/$$run.$$form && test -s $(R64_TRACES)/$$run.$$form; then \
+	      echo "pass  $$run: $$form in Verilator equals the RTL in the simulator, $$(wc -l < $(R64_TRACES)/$$run.$$form) cycles"; \
+	    else echo "FAIL  $$run: $$form in Verilator differs from the RTL in the simulator"; status=1; fi; \
+	  done; \
+	done; exit $$status
+
+# seed 2 against seed 1 must differ
+rss64-traces-bad: $(R64_TRACES)/rtl/bench
+	@$(R64_TRACES)/rtl/bench +verilator+seed+1 +test=workload_off +seed=2 +period_ns=1.176 \
+	  +port_trace=$(R64_TRACES)/bad.rtl > $(R64_TRACES)/bad.log 2>&1; \
+	  if cmp -s $(R64_TRACES)/workload_off.simulator $(R64_TRACES)/bad.rtl; then \
+	    echo "FAIL  the trace comparison passes traces of two seeds"; exit 1; fi; \
+	  test -s $(R64_TRACES)/workload_off.simulator && echo "the trace comparison fails on traces of two seeds"
+
+# The same sustained runs at 48 racks, on a copy of the release 1.1 sources
+# whose bench takes tests/cases/release11_sustained.patch. The released
+# benches are not changed.
+R48_BUILD := build/sustain48
+R48_JSON := $(R48_BUILD)/design.json
+R48_MAKE = $(MAKE) --no-print-directory DESIGN_JSON=$(R48_JSON) SYNTH_DIR=$(R48_BUILD) SIM_DIR=$(R48_BUILD)
+.PHONY: sustain48-source sustain48-sustained sustain48-seeds
+
+$(R48_BUILD)/patched.stamp: $(ECO_SRC)/patched.stamp tests/cases/release11_sustained.patch $(ECO_JSON)
+	rm -rf $(R48_BUILD)/src && mkdir -p $(R48_BUILD)/src
+	cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $(R48_BUILD)/src/
+	patch -s -p1 -d $(R48_BUILD)/src < tests/cases/release11_sustained.patch
+	sed 's|build/eco/src/|$(R48_BUILD)/src/|g' $(ECO_JSON) > $(R48_JSON)
+	touch $@
+
+sustain48-source: $(R48_BUILD)/patched.stamp
+
+sustain48-sustained: $(R48_BUILD)/patched.stamp
+	@status=0; for run in workload workload_saturated; do \
+	  echo "== $$run at 48 racks"; \
+	  $(R48_MAKE) sim SIM_TOPS=rss_port_usage SIM_FILES=tests/rss64_port_usage.sv SIM_LOG=$(R48_BUILD)/$$run.log \
+	    SIM_ARGS="+test=$$run +port_usage=$(R48_BUILD)/$$run.usage" > /dev/null || status=1; \
+	  grep -E '^(FIGURE|ERROR|BENCH)' $(R48_BUILD)/$$run.log; \
+	done; \
+	python3 tests/port_usage.py $(R48_BUILD)/workload.usage 17 48 || status=1; \
+	python3 tests/port_usage.py $(R48_BUILD)/workload_saturated.usage 65 96 || status=1; \
+	exit $$status
+
+sustain48-seeds: $(R48_BUILD)/patched.stamp
+	@status=0; for run in workload workload_saturated; do \
+	  $(R48_MAKE) sim-seeds SIM_TAG=$$run SIM_ARGS=+test=$$run > /dev/null || status=1; \
+	  python3 tests/seed_spread.py $(R48_BUILD)/seeds $$run || status=1; \
+	done; exit $$status
