@@ -101,3 +101,15 @@ Open items
   baseline run of its mutants check, where the bench's buffer-manager and
   fabric models draw from one random state in another order. The release
   1.1 bench keeps 0.98.
+- Found later, in steady state: the release 1.1 function was run at 48
+  racks with the sustained runs of the ``rss64`` testbench
+  (``tests/cases/release11_sustained.patch``, ``make sustain48-seeds``).
+  With neighbors at the rated load, 19 of seeds 1 to 100 stall local
+  enqueue for one to twelve cycles over 32 slots (lowest 0.994, seed 1
+  reads 1.000; relay enqueue 1.067 to 1.160, dequeue 2.080 to 2.176), through
+  the same crossbar buffers. With saturated neighbors the steady state
+  reads local 0.754 to 0.839, relay 1.585 to 1.635 and dequeue 2.332 to
+  2.430 per cycle, below the bounds derived from the schedule, the queue
+  depths, the dequeue order and the bank port (1.0, 1.888 and 2.888): link
+  credits wait behind relay words held at the receive ports (specification,
+  section Sustained throughput at 64 racks). The release is not changed.
