@@ -19,7 +19,7 @@ def main(arguments):
     path, first, last = arguments[0], int(arguments[1]), int(arguments[2])
     totals = {u: {"send": [0] * len(SENDS), "read": [0] * len(READS),
                   "rx_taken": [0] * 4, "rx_held": [0] * 4} for u in range(8)}
-    slots = set()
+    seen = {}
     occupancy = []
     with open(path) as channel:
         for number, line in enumerate(channel, 1):
@@ -30,7 +30,9 @@ def main(arguments):
             if fields[2] == "occupancy":
                 occupancy.append((slot, int(fields[4]), int(fields[6])))
                 continue
-            if fields[2] != "uplink" or not first <= slot <= last:
+            if fields[2] != "uplink" or len(fields) < 4 or not fields[3].isdigit():
+                raise SystemExit(f"{path}:{number}: unparsed line '{line.strip()}'")
+            if not first <= slot <= last:
                 continue
             uplink = int(fields[3])
             index = 4
@@ -40,9 +42,11 @@ def main(arguments):
                 values = [int(value) for value in fields[index + 1:index + 1 + size]]
                 totals[uplink][group] = [a + b for a, b in zip(totals[uplink][group], values)]
                 index += size + 1
-            slots.add(slot)
-    if len(slots) != last - first + 1:
-        raise SystemExit(f"{path}: slots {first} to {last} asked, {len(slots)} found")
+            seen.setdefault(slot, set()).add(uplink)
+    missing = [slot for slot in range(first, last + 1) if seen.get(slot) != set(range(8))]
+    if missing:
+        raise SystemExit(f"{path}: slots {missing} lack a line for some uplink")
+    slots = set(seen)
     count = len(slots)
 
     def row(name, values):
