@@ -194,9 +194,10 @@ Scan
 ----
 
 Full scan uses nine chains. Each chain runs from ``scan_in[n]`` to
-``scan_out[n]``, and every chain inverts, because the kit's scan flop has only
-an inverted output. The order of the flops is in ``scan_chains.txt`` beside
-the final layout.
+``scan_out[n]``. The kit's scan flop has only an inverted output, so a chain
+of odd length inverts and one of even length does not: chains 3 and 7 (3,606
+flops) pass their data through true, the others invert. The order of the
+flops is in ``scan_chains.txt`` beside the final layout.
 
 .. list-table::
    :header-rows: 1
@@ -380,8 +381,6 @@ netlist's module (``rss64.v``, with ``rss64.spef``) and the GDS top cell
 ``rss64_shift.sdc``) and ``grade.tcl`` complete the set.
 ``make rss64-views`` writes them to ``build/rss64/views/`` and
 ``make rss64-views-check`` compares the slow model with the routed block.
-The views' constraints carry the same budgets, with the registers nearest
-the mean clock arrival taken from the layout of ``rss64``.
 
 It is placed, supplied, clocked, reset and scanned as ``rss``, with the same
 orientation rules, halo of 2.16 um, blocked layers, pin layers and pin
@@ -439,6 +438,146 @@ the rack count from the chip's configuration. The changes at the
 ports and registers are listed in :doc:`interface`, section Derivative
 rss64.
 
-The figures of `Figures`_, the clock tree paths of the models and the
-lengths of the scan chains come from the layout of ``rss64`` and its own
-sign-off, and are not yet recorded for it.
+Supply of rss64
+~~~~~~~~~~~~~~~
+
+The grid is that of ``rss`` on the larger die. Rails on M1 and M2 along the
+rows rise through via stacks to vertical M9 straps, 1.6 um wide at a pitch
+of 6.48 um, which are the block's supply pins (48 for ``VDD`` and 49 for
+``VSS``, placed as in the table above). M8 carries straps over the eight
+SRAM banks only. M9 is the top layer, and ``rss64.lef`` blocks M1 to M9 over
+the whole die except the M9 supply columns, so the chip's straps land on the
+columns as described in `Supply`_. The static drop is counted with ideal
+supplies at these pins, as in ``rss``.
+
+Clocks and budgets of rss64
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``clk`` and ``hclk`` keep their frequencies, their own trees from their pins
+and the crossings of ``rss``. The trees of the larger die are longer, and
+the mean arrivals at the registers (``clk_arrival`` and ``hclk_arrival`` in
+`Figures of rss64`_) exceed those of ``rss`` at every corner. The chip's
+clock tree is therefore balanced to the clock tree paths of the ``rss64``
+models, not to those of ``rss``.
+
+The port budgets are those of `Clocks`_ in both modes (:doc:`specification`,
+section Derivative rss64). They count from the mean arrival at the
+registers of ``rss64``, and ``rss64_func.sdc`` and ``rss64_shift.sdc`` name
+``uplink[6].slice.transmit_fifo.entry[0][43]`` for ``clk`` and
+``crossing.flag_synchroniser.first`` for ``hclk`` as the reference pins.
+Seen from the pins, a budget is shifted by ``clk_arrival`` or
+``hclk_arrival``.
+
+Enqueue full flags
+~~~~~~~~~~~~~~~~~~
+
+``enq_full[63:0]`` has one bit for each destination rack, high while that
+local queue holds 12 or more, and takes the budget of the other ``enq_*``
+ports. Its pins lie on M5 on the north edge between ``enq_dest`` and
+``enq_ready``, bit 0 at 60.396 um and bit 63 at 150.972 um. The chip's
+buffer manager must read all 64 bits, because bits 48 to 63 are the only
+full flags of racks 48 to 63. No other port changes width (:doc:`interface`,
+section Derivative rss64).
+
+Slots at 64 racks
+~~~~~~~~~~~~~~~~~
+
+The chip's slot generator counts ``slot_id`` modulo 8 and must keep each
+slot between 40 and 100 cycles long, as for ``rss`` (:doc:`specification`,
+section Slot timing). Relay enqueue of one descriptor per cycle needs slots
+of at most ``(RACKS-1)*16/D`` cycles, which is 126 at 64 racks
+(:doc:`specification`, sections Throughput and Schedule and slot length at
+64 racks). The limit of 100 cycles thus leaves a margin of 26 cycles. The
+throughput of ``rss64`` was measured with 64-cycle slots.
+
+Uplinks out of service at 64 racks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``UPLINK_OFF`` (0x118) is written as in release 1.1. An uplink out of
+service meets eight racks in a cycle of slots, where it meets six in
+``rss``, and the relay space of these eight destinations reads as full.
+The relay drain capacity falls from 1,008 to 880 descriptors per cycle of
+eight slots, 1.72 per clock cycle with 64-cycle slots. For the uplink that
+is the self uplink in the rack's own slot it falls to 896, or 1.75 per
+cycle. Both stay above the one relay descriptor per cycle of the workload
+(:doc:`specification`, section Uplinks out of service at 64 racks).
+
+Scan of rss64
+~~~~~~~~~~~~~
+
+The nine chains keep their pins and clocks, eight on ``clk`` and one on
+``hclk``, and together hold the 33,921 flops of ``rss64``. Their order is
+in ``scan_chains.txt`` beside the layout of ``rss64``, and test patterns are
+made from the ``rss64`` netlist. Each scan flop inverts, so a chain of odd
+length inverts and one of even length does not. Chains 0, 2, 4, 6 and 8
+invert, and chains 1, 3, 5 and 7 do not.
+
+Figures of rss64
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Quantity
+     - Value
+     - Run
+   * - ``setup_slack``
+     - setup slack at SS aged, functional and shift modes
+     - +16.2 ps, +88.2 ps
+     - sign-off, ``r64d``
+   * - ``hold_slack``
+     - hold slack, worst corner (FF)
+     - +14.4 ps
+     - sign-off, ``r64d``
+   * - ``clk_arrival``
+     - mean ``clk`` arrival at the registers, SS, TT, FF
+     - 343, 246, 198 ps
+     - sign-off, ``r64d``
+   * - ``clk_arrival``
+     - the same at SS, views session
+     - 328.3 ps
+     - views, ``r64d``
+   * - ``hclk_arrival``
+     - mean ``hclk`` arrival at the registers, SS, TT, FF
+     - 116, 82, 66 ps
+     - sign-off, ``r64d``
+   * - ``hclk_arrival``
+     - the same at SS, views session
+     - 107.7 ps
+     - views, ``r64d``
+   * - ``clk_tree_*``
+     - ``clk`` clock tree path in the models, min to max, SS, TT, FF
+     - 293.7 to 345.7, 215.0 to 256.6, 170.2 to 206.9 ps
+     - views, ``r64d``
+   * - ``hclk_tree_*``
+     - ``hclk`` clock tree path in the models, min to max, SS, TT, FF
+     - 97.3 to 112.7, 70.9 to 82.1, 55.8 to 65.3 ps
+     - views, ``r64d``
+   * - ``clock_skew``
+     - skew between registers, ports' registers from the mean
+     - 33 ps, 13 ps
+     - sign-off, ``r64d``
+   * - ``model_error``
+     - slow model less routed block, worst of three ports
+     - 4.9 ps pessimistic (``dlv_desc[4]`` setup)
+     - views check, ``r64d``
+   * - ``power``, ``leakage``
+     - power on the workload at TT, of which SRAMs, and leakage at TT
+       (estimate)
+     - see the record of the final sign-off
+     - final sign-off
+   * - ``ir_block``, ``ir_left``
+     - static drop in the block, VDD and VSS, and the rest of the 3% limit
+       for the chip's grid (estimate)
+     - see the record of the final sign-off
+     - final sign-off
+   * - scan chains
+     - flops on each chain
+     - 4,227 on chains 0, 2, 4 and 6, 4,228 on chains 1, 3, 5 and 7, 101
+       on chain 8
+     - ``scan_chains.txt``, ``r64d``
+
+The clock tree paths are the models' values for a rising clock edge at an
+input slew of 0 ps. The power and the drop are not taken from run ``r64d``,
+because the workload that sets them has changed since that sign-off.
