@@ -914,10 +914,15 @@ release 1.1 testbench and differs from it as follows:
   saturated traffic in steady state (`Sustained throughput at 64 racks`_).
 - ``workload_off`` holds local enqueue to the derived bound of 1.0 in place
   of 0.98 (`Local enqueue with one uplink out of service`_).
+- The run ``fill_drain`` enqueues, in every cycle of 16 slots, for the
+  racks that the uplinks meet, so that local queues take writes while their
+  direct words are accepted, and a write and an acceptance of one queue
+  fall in the same cycle.
 
 Sign-off allows twelve runs. They are ``workload``, ``workload_window``,
 ``slot_boundary`` with ``delivery_stall``, ``offers`` with ``reservation``,
-``core_reset`` with ``fabric_reset``, ``enq_full`` with ``bank_burst``,
+``core_reset`` with ``fabric_reset``, ``enq_full`` with ``bank_burst`` and
+``fill_drain``,
 ``registers`` with ``uplink_off_register``, ``uplink_out``, ``errors``,
 ``errors`` as rack 14, ``workload_off`` and ``random``. The run
 ``workload_saturated`` misses its bounds and is run by ``make

@@ -63,7 +63,7 @@
       "+test=slot_boundary,delivery_stall",
       "+test=offers,reservation",
       "+test=core_reset,fabric_reset",
-      "+test=enq_full,bank_burst",
+      "+test=enq_full,bank_burst,fill_drain",
       "+test=registers,uplink_off_register",
       "+test=uplink_out",
       "+test=errors",
