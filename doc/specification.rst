@@ -1101,13 +1101,19 @@ depths, the dequeue order and the bank port:
    of that neighbor, then granted indirect words.
 3. In a 64-cycle slot an uplink spends eight cycles on offer words, eight
    on accept words, at most 11 on link-credit words (one for each delivery
-   received, at one in seven cycles, and one at the start) and two at the
-   slot boundary. That leaves 35 cycles for descriptors, more than the 32
-   that a full relay queue and a full local queue need.
-4. The neighbor's bank serves the uplink's 32 reads and at most 16 relay
-   and 8 local writes in a slot, 56 accesses in the 59 cycles that the
-   boundary leaves for reads.
-5. Every relay queue therefore drains its 16 entries at each meeting, which
+   received, at one in seven cycles, and one at the start) and nine at the
+   slot boundary. The nine are the cycle of ``slot_start`` and the wait for
+   the offer bus: the slice misses bank 0 of the bus in the first cycle of
+   the slot and meets it again eight cycles later, so the first offer word
+   leaves at ``P+12`` (`Slot timing`_ allows ``P+4``). That leaves 28 cycles
+   for descriptors.
+4. A local queue receives 64 D / (RACKS - 1) = 8.1 descriptors between two
+   meetings on average, so a full relay queue and the local queue need
+   about 24 cycles at a meeting, within the 28.
+5. The neighbor's bank serves those 24 reads and at most 16 relay and 8
+   local writes in a slot, 48 accesses in the 59 cycles that the boundary
+   leaves for reads.
+6. Every relay queue therefore drains its 16 entries at each meeting, which
    allows ``16 (RACKS - 1) / (64 D)`` = 1.969 relay descriptors per cycle
    at 64 racks (1.958 at 48). Every local queue drains at its meeting, so
    local enqueue keeps the offered one per cycle, and dequeue carries the
@@ -1205,6 +1211,13 @@ that waits for a credit, or keep credit words from waiting behind relay
 words at the receive port. Both change the uplink slice and the dequeue
 network under the RTL freeze of ``rss64``, and the rated load needs neither,
 so the miss stays listed with its cause.
+
+Each uplink also stands idle for about eight cycles after each slot start,
+because its slice misses bank 0 of the offer bus in the first cycle of the
+slot and waits for the bus to come round (6.89 cycles of offer wait and one
+of the boundary per slot in both runs). That is an eighth of a 64-cycle slot
+that the rated load does not need, and a weakness of the uplink slice of
+every release, which the RTL freeze keeps.
 
 Two further limits come from reasoning and are not measured. The bench's
 neighbors return link credits without delay. A fabric link with a latency

@@ -110,6 +110,9 @@ Not run or not checked
 
 - The saturated run's bounds leave out link credits and receive
   back-pressure, and no bound that includes them was derived.
+- Each uplink stands idle for about eight cycles after each slot start,
+  waiting for bank 0 of the offer bus (first offer word at ``P+12``), an
+  eighth of a 64-cycle slot. Found here, not changed.
 - A fabric link latency was not modelled. With ``L`` cycles each way the
   four link credits allow at most four delivery-class words per round trip
   of about ``2L + 5`` cycles, about 12 a slot at ``L`` = 8, close to the
