@@ -919,6 +919,11 @@ release 1.1 testbench and differs from it as follows:
   direct words are accepted, and a write and an acceptance of one queue
   fall in the same cycle.
 
+Sign-off's mutants check catches 30 of 30 mutants and 19 of 20 in control
+logic with these runs. The survivor, ``reserved0[52]`` loading its next value
+during a core reset, is proved to change no output of the grant engine
+(``make rss64-mutant98``, described in the testbench runs of ``tests/``).
+
 Sign-off allows twelve runs. They are ``workload``, ``workload_window``,
 ``slot_boundary`` with ``delivery_stall``, ``offers`` with ``reservation``,
 ``core_reset`` with ``fabric_reset``, ``enq_full`` with ``bank_burst`` and

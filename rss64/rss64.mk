@@ -192,3 +192,14 @@ sustain48-seeds: $(R48_BUILD)/patched.stamp
 	  $(R48_MAKE) sim-seeds SIM_TAG=$$run SIM_ARGS=+test=$$run > /dev/null || status=1; \
 	  python3 tests/seed_spread.py $(R48_BUILD)/seeds $$run || status=1; \
 	done; exit $$status
+
+# mutant 98 of sign-off's draw (reserved0[52] kept through core reset),
+# proved to change no output of the grant engine; the observable change must
+# fail the same proof
+.PHONY: rss64-mutant98 rss64-mutant98-bad
+rss64-mutant98: $(R64_SRC)/patched.stamp
+	@python3 tests/mutant98_proof.py --rtl $(R64_SRC)/rtl --work $(R64_BUILD)/mutant98
+
+rss64-mutant98-bad: $(R64_SRC)/patched.stamp
+	@python3 tests/mutant98_proof.py --rtl $(R64_SRC)/rtl --work $(R64_BUILD)/mutant98_observable \
+	  --change observable --expect fail && echo "the proof fails on an observable change of the entry"
