@@ -3,19 +3,23 @@
 #
 # usage: flow/drc_probe.sh SEED RESULT [KEEP]
 #
-# Starts `signoff run signoff/rss.toml --only drc --seed SEED` in its own
-# folder (build/drcprobe/pSEED, or KEEP), waits until the draw has written
+# Starts `signoff run CONFIG --only drc --seed SEED` in its own folder
+# (PROBES/pSEED, or KEEP), waits until the draw has written
 # its window files and the deck has finished on the first of them, stops
 # the run, and appends "SEED COUNT column,row ..." to RESULT, placed by
 # flow/drc_windows.py. The stopped run judges nothing: it only shows the
 # draw. The folder is removed afterwards (each is about 1 GB) unless KEEP
 # is given, in which case its window files stay for flow/drc_windows.py.
 # A run that ends or times out before writing them gives COUNT 0.
+#
+# CONFIG, WINDOWS and PROBES default to signoff/rss.toml, 114 and
+# build/drcprobe. For rss64 set CONFIG=signoff/rss64.toml and WINDOWS=135.
 set -u
+config=${CONFIG:-signoff/rss.toml}
 windows=${WINDOWS:-114}   # the windows a draw checks on this die
-seed=$1 result=$2 out=${3:-build/drcprobe/p$1}
+seed=$1 result=$2 out=${3:-${PROBES:-build/drcprobe}/p$1}
 rm -rf "$out"
-setsid signoff run signoff/rss.toml --only drc --seed "$seed" --out "$out" -j 1 > "$out.log" 2>&1 &
+setsid signoff run "$config" --only drc --seed "$seed" --out "$out" -j 1 > "$out.log" 2>&1 &
 pid=$!
 for _ in $(seq 1 600); do
   sleep 5
