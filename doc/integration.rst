@@ -565,13 +565,13 @@ Figures of rss64
    * - ``power``, ``leakage``
      - power on the workload at TT, of which SRAMs, and leakage at TT
        (estimate)
-     - see the record of the final sign-off
-     - final sign-off
+     - 68.49 mW, 35.70 mW, 1.10 mW
+     - sign-off, ``r64e``
    * - ``ir_block``, ``ir_left``
-     - static drop in the block, VDD and VSS, and the rest of the 3% limit
+     - static drop in the block, worst rail, and the rest of the 3% limit
        for the chip's grid (estimate)
-     - see the record of the final sign-off
-     - final sign-off
+     - 1.129% (7.90 mV), 1.87% (13.1 mV)
+     - sign-off, ``r64e``
    * - scan chains
      - flops on each chain
      - 4,227 on chains 0, 2, 4 and 6, 4,228 on chains 1, 3, 5 and 7, 101
@@ -579,5 +579,5 @@ Figures of rss64
      - ``scan_chains.txt``, ``r64d``
 
 The clock tree paths are the models' values for a rising clock edge at an
-input slew of 0 ps. The power and the drop are not taken from run ``r64d``,
-because the workload that sets them has changed since that sign-off.
+input slew of 0 ps. The power and the drop come from run ``r64e``, the whole sign-off of the
+same layout with the rated-load workload.

@@ -120,3 +120,26 @@ Not run or not checked
   from reasoning only.
 - Netlist simulations of the new runs come from sign-off's gatesim check
   of the final sign-off, not from this record.
+
+Whole sign-off of the final layout
+----------------------------------
+
+Run ``r64e`` is ``signoff run signoff/rss64.toml --record -j 4`` on the
+layout of ``r64d`` (same DEF, ``fd209235469f3ac9``) with this testbench,
+73 minutes, machine memory in use at most 33.5 GB of 47:
+
+::
+
+  PASS  bench        16 of 16 items passed
+  PASS  mutants      2 of 2 items passed
+  PASS  gatesim      24 of 24 items passed
+  PASS  drc          3 of 3 items passed
+  PASS  goals        5 of 5 items passed
+  SIGNOFF PASS rss64: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+``record`` wrote its 28 figures to ``runs/signoff.csv``. Setup +16.2 ps
+(``func``) and +88.2 ps (``shift``), hold +14.4 ps at FF and +30.1 ps at SS,
+68.49 mW on the rated-load workload at TT (35.70 mW of it SRAMs, an
+estimate; 66.2 mW on the earlier saturated 16-slot workload), leakage
+1.10 mW, IR drop 1.129% (7.90 mV). The own checks were not rerun after this
+run; they passed on the same layout in ``r64d``.

@@ -318,11 +318,23 @@ cell area after the last stage reached, without fill.
      - 0
      - 0 by sign-off in 135 of 672 windows
      - 31,063.8; 55.8% utilization routed
+   * - r64e
+     - as r64d, bench with the rated-load ``workload``
+     - as r64d (same DEF)
+     - whole sign-off with ``--record``: SIGNOFF PASS, 28 passed, 73 min
+     - sign-off +16.2
+     - 0
+     - sign-off +14.4
+     - 0
+     - 0 by sign-off in 135 of 672 windows (566 with ten more draws)
+     - 31,063.8; 55.8% utilization routed
 
 Records
 -------
 
 - ``p64_placement.rst``: the first placement, port-ready paths.
+- ``rss64_throughput.rst``: rss64 throughput in steady state, and ``r64e``.
+- ``drc_coverage_rss64.rst``: DRC windows of the rss64 GDS.
 - ``r48_grid_cuts.rst``: cut spacing in the power grid under the bank straps.
 - ``r48b_trial_signoff.rst``: the first sign-off of a routed layout.
 - ``rss_final_layout.rst``: the final RTL to GDS, its checks and sign-off.
