@@ -141,5 +141,9 @@ layout of ``r64d`` (same DEF, ``fd209235469f3ac9``) with this testbench,
 (``func``) and +88.2 ps (``shift``), hold +14.4 ps at FF and +30.1 ps at SS,
 68.49 mW on the rated-load workload at TT (35.70 mW of it SRAMs, an
 estimate; 66.2 mW on the earlier saturated 16-slot workload), leakage
-1.10 mW, IR drop 1.129% (7.90 mV). The own checks were not rerun after this
-run; they passed on the same layout in ``r64d``.
+1.10 mW, IR drop 1.129% (7.90 mV). ``make rss64-checks`` after the run
+passed every item on the same layout: utilization 55.8%, SLVT 0.1%, 0 pins
+over their transition limits, ``clk`` skew 33.2 ps (insertion 323.5 to
+356.7 ps), ``hclk`` 7.9 ps, clock trunks below M6 only for pin access,
+``SCAN SHIFT PASS`` through all nine chains, ``RESET X PASS``, floorplan
+and scan targets.
