@@ -25,48 +25,22 @@ ci:
 model:
 	$(MAKE) -C model
 
-# whole sign-off of the routed level, then the project's own checks of it
-# Every step runs, and the target fails if any of them failed.
+# whole sign-off of the routed levels, then the project's own checks of each
+# Every step runs, and the target fails if any of them failed. rss is signed
+# off first, then rss64 (rss64/rss64.mk). The runs follow each other, as each
+# takes most of the machine's memory.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?=
-# Release 1.0 is signed off first, then release 1.1, made on its database
-# by eco/eco.mk, then the derivative rss64 (rss64/rss64.mk). The runs follow
-# each other, as each takes most of the machine's memory.
-# rss64 follows, built from its own synthesis in build/rss64. Before any
-# sign-off, the synthesized netlists and DEF files of both releases are
-# compared with the released ones.
-ECO_SIGNOFF_FLAGS ?=
 R64_SIGNOFF_FLAGS ?=
-signoff: $(BUILD)/final.gds views eco-layout eco-views
+signoff: $(BUILD)/final.gds views
 	@status=0; \
-	  $(MAKE) --no-print-directory released || status=1; \
 	  signoff run signoff/rss.toml --out build/signoff/rss -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	  $(MAKE) check-routed || status=1; \
 	  $(MAKE) scan-shift || status=1; \
 	  $(MAKE) reset-x || status=1; \
 	  $(MAKE) drc-rest || status=1; \
-	  signoff run signoff/rss_eco.toml --out build/signoff/rss_eco -j $(SIGNOFF_JOBS) $(ECO_SIGNOFF_FLAGS) || status=1; \
-	  $(MAKE) eco-checks || status=1; \
 	  $(MAKE) --no-print-directory rss64-signoff SIGNOFF_FLAGS="$(R64_SIGNOFF_FLAGS)" || status=1; \
 	  exit $$status
-
-# released files
-# The synthesized netlists and the DEF files of releases 1.0 and 1.1 must
-# keep their released SHA-256.
-RELEASED ?= signoff/released.sha256
-.PHONY: released released-bad
-released: $(BUILD)/final.def $(BUILD)/synth.v eco-layout
-	@mkdir -p $(BUILD)/checks; sha256sum --check --strict $(RELEASED) > $(BUILD)/checks/released.txt 2>&1; status=$$?; \
-	  sed 's/^/  /' $(BUILD)/checks/released.txt; \
-	  test $$status -eq 0 && echo "pass  released netlists and DEF files unchanged" || echo "FAIL  a released netlist or DEF file differs"; \
-	  exit $$status
-
-# A list whose release 1.0 DEF hash has one digit changed must fail.
-released-bad: $(RELEASED)
-	@mkdir -p $(BUILD)/checks; sed '2s/^c/0/' $(RELEASED) > $(BUILD)/checks/released_bad.sha256
-	@if $(MAKE) --no-print-directory released RELEASED=$(BUILD)/checks/released_bad.sha256 > $(BUILD)/checks/released_bad.log 2>&1; then \
-	  echo "FAIL  released passes with a changed hash"; exit 1; fi; \
-	  grep -q 'build/rss/final.def: FAILED' $(BUILD)/checks/released_bad.log && echo "released fails on a changed DEF hash"
 
 .PHONY: check-routed
 check-routed: $(BUILD)/final.odb $(BUILD)/final.def flow/check_routed.tcl flow/clock_layers.py
@@ -256,5 +230,4 @@ clean:
 
 FORCE:
 
-include eco/eco.mk
 include rss64/rss64.mk

@@ -60,15 +60,15 @@
     "plusargs": [
       "+test=workload",
       "+test=slot_boundary",
-      "+test=reservation",
-      "+test=offers",
+      "+test=offers,reservation",
       "+test=delivery_stall",
-      "+test=core_reset",
-      "+test=fabric_reset",
+      "+test=core_reset,fabric_reset",
       "+test=enq_full",
       "+test=bank_burst",
-      "+test=registers",
+      "+test=registers,uplink_off_register",
       "+test=errors",
+      "+test=uplink_out",
+      "+test=workload_off",
       "+test=random +seed=1"
     ]
   },

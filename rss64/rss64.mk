@@ -1,7 +1,6 @@
 # rss64: the release 1.1 function at 64 racks, a level of its own
-# Its sources are a copy of the release 1.1 sources (the patched copy that
-# eco/eco.mk makes) and of the scan and reset benches, with rss64/*.patch
-# applied. Its layout runs the stages of the Makefile in its own build folder,
+# Its sources are a copy of rtl/, tb/ and the scan and reset benches, with
+# rss64/*.patch applied. Its layout runs the stages of the Makefile in its own build folder,
 # with the settings of rss64/settings.tcl.
 R64_BUILD := build/rss64
 R64_SRC := $(R64_BUILD)/src
@@ -19,9 +18,9 @@ R64_MAKE = $(MAKE) --no-print-directory BUILD=$(R64_BUILD) DESIGN_JSON=$(R64_JSO
 # patched copy
 # A file is replaced only when its contents change, so that a new date alone
 # starts no synthesis.
-$(R64_SRC)/patched.stamp: $(ECO_SRC)/patched.stamp $(R64_PATCHES) sim/reset_x_tb.sv sim/scan_shift_tb.sv
+$(R64_SRC)/patched.stamp: $(wildcard rtl/*.v tb/*.sv) $(R64_PATCHES) sim/reset_x_tb.sv sim/scan_shift_tb.sv
 	rm -rf $(R64_BUILD)/patching && mkdir -p $(R64_BUILD)/patching/sim $(R64_SRC)
-	cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $(R64_BUILD)/patching/
+	cp -r rtl tb $(R64_BUILD)/patching/
 	cp sim/reset_x_tb.sv sim/scan_shift_tb.sv $(R64_BUILD)/patching/sim/
 	for file in $(R64_PATCHES); do patch -s -p1 -d $(R64_BUILD)/patching < $$file || exit 1; done
 	cd $(R64_BUILD)/patching && for file in rtl/* tb/* sim/*; do \
@@ -167,11 +166,11 @@ R48_JSON := $(R48_BUILD)/design.json
 R48_MAKE = $(MAKE) --no-print-directory DESIGN_JSON=$(R48_JSON) SYNTH_DIR=$(R48_BUILD) SIM_DIR=$(R48_BUILD)
 .PHONY: sustain48-source sustain48-sustained sustain48-seeds
 
-$(R48_BUILD)/patched.stamp: $(ECO_SRC)/patched.stamp tests/cases/release11_sustained.patch $(ECO_JSON)
+$(R48_BUILD)/patched.stamp: $(wildcard rtl/*.v tb/*.sv) tests/cases/release11_sustained.patch design.json
 	rm -rf $(R48_BUILD)/src && mkdir -p $(R48_BUILD)/src
-	cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $(R48_BUILD)/src/
+	cp -r rtl tb $(R48_BUILD)/src/
 	patch -s -p1 -d $(R48_BUILD)/src < tests/cases/release11_sustained.patch
-	sed 's|build/eco/src/|$(R48_BUILD)/src/|g' $(ECO_JSON) > $(R48_JSON)
+	sed -e 's|"rtl/|"$(R48_BUILD)/src/rtl/|' -e 's|"tb/|"$(R48_BUILD)/src/tb/|' design.json > $(R48_JSON)
 	touch $@
 
 sustain48-source: $(R48_BUILD)/patched.stamp

@@ -74,6 +74,7 @@ module rss #(
   // configuration
   wire       cfg_enable;
   wire [5:0] cfg_rack;
+  wire [7:0] cfg_uplink_off;
   wire [7:0] cfg_deadline;
   wire [4:0] cfg_cap;
 
@@ -90,6 +91,8 @@ module rss #(
   wire [7:0]  connected;
   wire [47:0] neighbor;
   wire [5:0]  slot_rack;
+  wire [7:0]  bank_off;
+  wire [RACKS/8-1:0] row_carry;
 
   rss_slot #(
     .RACKS (RACKS)
@@ -101,6 +104,7 @@ module rss #(
     .slot_id     (slot_id),
     .cfg_enable  (cfg_enable),
     .cfg_rack    (cfg_rack),
+    .cfg_uplink_off (cfg_uplink_off),
     .slot_start  (slot_start),
     .slot_num    (slot_num),
     .slot_prev   (slot_prev),
@@ -111,6 +115,8 @@ module rss #(
     .self_valid  (self_valid),
     .self_uplink (self_uplink),
     .connected   (connected),
+    .bank_off    (bank_off),
+    .row_carry   (row_carry),
     .neighbor    (neighbor),
     .slot_rack   (slot_rack)
   );
@@ -400,6 +406,8 @@ module rss #(
     .slot_prev    (slot_prev),
     .slot_active  (slot_active),
     .connected    (connected),
+    .bank_off     (bank_off),
+    .row_carry    (row_carry),
     .cfg_deadline (cfg_deadline),
     .cfg_cap      (cfg_cap),
     .ofr_present  (ofr_present),
@@ -468,6 +476,7 @@ module rss #(
     .cfg_rack         (cfg_rack),
     .cfg_deadline     (cfg_deadline),
     .cfg_cap          (cfg_cap),
+    .cfg_uplink_off   (cfg_uplink_off),
     .irq_level        (irq_level)
   );
 

@@ -45,7 +45,7 @@ module rss_ahb (
   wire transfer = hsel & hready & htrans[1] & ((state == IDLE) | ((state == ERROR) & hreadyout));
 
   // core register map
-  wire core_hit = (haddr[11:6] == 6'b0001_00) & ((haddr[5:2] <= 4'd5) | (haddr[5:2] >= 4'd8) & (haddr[5:2] <= 4'd13));
+  wire core_hit = (haddr[11:6] == 6'b0001_00) & ((haddr[5:2] <= 4'd6) | (haddr[5:2] >= 4'd8) & (haddr[5:2] <= 4'd13));
 
   wire id_read = transfer & ~hwrite & (haddr[11:2] == 10'h000);
   wire status_read = transfer & ~hwrite & (haddr[11:2] == 10'h001);

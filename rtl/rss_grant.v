@@ -10,6 +10,8 @@ module rss_grant #(
   input [2:0] slot_prev,
   input slot_active,
   input [7:0] connected,
+  input [7:0] bank_off,
+  input [RACKS/8-1:0] row_carry,
   input [7:0] cfg_deadline,
   input [4:0] cfg_cap,
 
@@ -317,6 +319,13 @@ module rss_grant #(
     end
   end
 
+  // destinations behind an uplink out of service
+  // Relay space for a rack met only on an uplink out of service reads as
+  // full, so that nothing is granted into a queue that cannot drain.
+  wire [2:0] next_bank = s3_bank + 3'd1;
+  wire off_here = bank_off[s3_bank];
+  wire off_next = bank_off[next_bank];
+
   // stage 4: offers and committed space
   always @(posedge gated_clk) begin
     if (core_reset) begin
@@ -348,6 +357,9 @@ module rss_grant #(
           s4_used[r] <= {1'b0, occupancy[d]} + {4'd0, pend_inc[d]} + {3'd0, reserved1[d]};
         end else begin
           s4_used[r] <= {1'b0, occupancy[d]} + {4'd0, pend_inc[d]} + {3'd0, reserved0[d]};
+        end
+        if (row_carry[r] ? off_next : off_here) begin
+          s4_used[r][4] <= 1'b1;
         end
       end
     end

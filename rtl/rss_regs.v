@@ -26,6 +26,7 @@ module rss_regs (
   output reg  [5:0] cfg_rack,
   output reg  [7:0] cfg_deadline,
   output reg  [4:0] cfg_cap,
+  output reg  [7:0] cfg_uplink_off,
   output reg        irq_level
 );
 
@@ -35,6 +36,7 @@ module rss_regs (
   localparam [11:2] IRQ_ENABLE = 10'h043;
   localparam [11:2] IRQ_STATUS = 10'h044;
   localparam [11:2] SLOT = 10'h045;
+  localparam [11:2] UPLINK_OFF = 10'h046;
   localparam [11:2] CNT_RELAY_DROP = 10'h048;
   localparam [11:2] CNT_DEST = 10'h049;
   localparam [11:2] CNT_CONTROL = 10'h04A;
@@ -93,6 +95,15 @@ module rss_regs (
       if (creq_addr == IRQ_ENABLE) begin
         irq_enable <= creq_wdata[3:0];
       end
+    end
+  end
+
+  // uplinks out of service, on the free clock
+  always @(posedge clk) begin
+    if (core_reset) begin
+      cfg_uplink_off <= 8'd0;
+    end else if (write && (creq_addr == UPLINK_OFF)) begin
+      cfg_uplink_off <= creq_wdata[7:0];
     end
   end
 
@@ -157,6 +168,7 @@ module rss_regs (
         IRQ_ENABLE: creq_rdata <= {28'd0, irq_enable};
         IRQ_STATUS: creq_rdata <= {28'd0, irq_status};
         SLOT: creq_rdata <= {13'd0, self_uplink, 3'd0, self_valid, 3'd0, slot_active, 1'b0, slot_shift, 1'b0, slot_num};
+        UPLINK_OFF: creq_rdata <= {24'd0, cfg_uplink_off};
         CNT_RELAY_DROP: creq_rdata <= {16'd0, count_relay_drop};
         CNT_DEST: creq_rdata <= {16'd0, count_dest};
         CNT_CONTROL: creq_rdata <= {16'd0, count_control};

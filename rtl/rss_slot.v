@@ -9,6 +9,7 @@ module rss_slot #(
   input [2:0] slot_id,
   input cfg_enable,
   input [5:0] cfg_rack,
+  input [7:0] cfg_uplink_off,
 
   output reg slot_start,
   output reg [2:0] slot_num,
@@ -20,6 +21,8 @@ module rss_slot #(
   output reg self_valid,
   output reg [2:0] self_uplink,
   output reg [7:0] connected,
+  output reg [7:0] bank_off,
+  output reg [RACKS/8-1:0] row_carry,
   output reg [47:0] neighbor,
   output reg [5:0] slot_rack
 );
@@ -147,6 +150,26 @@ module rss_slot #(
     end
   end
 
+  // banks behind uplinks out of service
+  // This rack meets bank b, row r on uplink b + bank + 1 when r + row reaches
+  // D, and on uplink b + bank otherwise, where bank and row split the rack
+  // number. The grant engine reads both per slot from these registers.
+  wire [2:0] table_bank = divide(rack_table);
+  wire [2:0] table_row_of_rack = modulo(rack_table);
+  reg [2:0] bank_uplink;
+  reg [7:0] bank_off_next;
+  reg [D-1:0] row_carry_next;
+
+  always @* begin
+    for (u = 0; u < 8; u = u + 1) begin
+      bank_uplink = u[2:0] + table_bank;
+      bank_off_next[u] = cfg_uplink_off[bank_uplink];
+    end
+    for (u = 0; u < D; u = u + 1) begin
+      row_carry_next[u] = ({29'd0, table_row_of_rack} + u) >= D;
+    end
+  end
+
   // slot change
   wire begin_slot = pulse_seen && (cfg_enable || slot_active);
   wire [2:0] shift = table_shift[pulse_id];
@@ -191,6 +214,8 @@ module rss_slot #(
       self_valid <= 1'b0;
       self_uplink <= 3'd0;
       connected <= 8'd0;
+      bank_off <= 8'd0;
+      row_carry <= {D{1'b0}};
       neighbor <= 48'd0;
       slot_rack <= 6'd0;
     end else begin
@@ -205,8 +230,10 @@ module rss_slot #(
         self_valid <= self_hit;
         self_uplink <= self_index;
         for (u = 0; u < 8; u = u + 1) begin
-          connected[u] <= cfg_enable && !(self_hit && (self_index == u[2:0]));
+          connected[u] <= cfg_enable && !(self_hit && (self_index == u[2:0])) && !cfg_uplink_off[u];
         end
+        bank_off <= bank_off_next;
+        row_carry <= row_carry_next;
         neighbor <= neighbor_next;
         slot_rack <= rack_table;
       end

@@ -28,7 +28,17 @@ module rss_bm
   longint accepted = 0;
   longint ready_low_cycles = 0;
 
-  initial begin
+  initial restart();
+
+  function automatic void restart();
+    mode = 0;
+    percent = 100;
+    obey = 1;
+    bad_percent = 0;
+    bank = -1;
+    dest_q = {};
+    ready_mode = 0;
+    ready_percent = 70;
     enq_valid = 0;
     holding = 0;
     enq_dest = '0;
@@ -36,7 +46,7 @@ module rss_bm
     dlv_ready = 2'b11;
     accepted = 0;
     ready_low_cycles = 0;
-  end
+  endfunction
 
   // a bad destination has no flag, and reading one past the vector gives an unknown bit
   function automatic bit flagged(int d);

@@ -32,6 +32,9 @@ module rss_fabric
   real deliver_rate = 1.0 / 7.0;
   int idle_percent = 0;
   bit silent [UPLINKS];
+  // a neighbor that has not heard of the fault: deliveries without link
+  // credits and one relay descriptor a slot that nobody granted
+  bit blind [UPLINKS];
   // grants by slot tag, uplink and destination, where the test chooses them
   bit grant_pairs_on = 0;
   bit grant_pair [8][UPLINKS][RACKS];
@@ -75,16 +78,41 @@ module rss_fabric
   bit in_reset = 0;
   longint reset_fall = 0;
 
-  initial begin
+  initial restart();
+
+  function automatic void restart();
+    offer_mode = 1;
+    grant_mode = 0;
+    neighbor_cap = 2;
+    relay_on = 1;
+    relay_gap = 0;
+    deliver_on = 1;
+    deliver_rate = 1.0 / 7.0;
+    idle_percent = 0;
+    grant_pairs_on = 0;
+    skew_random = 0;
+    ready_percent = 80;
     for (int u = 0; u < uplinks; u++) begin
       silent[u] = 0;
+      blind[u] = 0;
       offer_banks[u] = 8;
       skew[u] = 0;
       ready_mode[u] = 0;
+      inject_q[u] = {};
       presented[u] = 0;
+      word[u] = '0;
       session_on[u] = 0;
       session_slot[u] = -1;
+      session_rack[u] = 0;
       late_start[u] = -1;
+      offers_sent[u] = 0;
+      accept_next[u] = 0;
+      promised[u] = 0;
+      budget[u] = 0.0;
+      relay_wait[u] = 0;
+      relay_todo[u] = {};
+      for (int b = 0; b < banks; b++)
+        for (int t = 0; t < banks; t++) dut_offer[u][b][t] = '0;
     end
     clear_words();
     for (int t = 0; t < 8; t++) clear_pairs(t);
@@ -92,12 +120,16 @@ module rss_fabric
     up_rx_valid = '0;
     up_rx_data = '0;
     up_tx_ready = '1;
-    boundary_at = -1;
-    last_pulse = -1;
     dut_active = 0;
+    boundary_at = -1;
+    boundary_slot = 0;
+    boundary_active = 0;
+    last_pulse = -1;
+    last_pulse_slot = 0;
     in_reset = 0;
+    reset_fall = 0;
     clear_racks();
-  end
+  endfunction
 
   function automatic void clear_words();
     for (int u = 0; u < uplinks; u++)
@@ -138,6 +170,8 @@ module rss_fabric
     promised[u] = 0;
     budget[u] = 0.0;
     relay_wait[u] = 0;
+    if (blind[u] && neighbor(u, modulo(s + 1, D), rack) != rack)
+      relay_todo[u].push_back(neighbor(u, modulo(s + 1, D), rack));
   endfunction
 
   // a rack sends its relay queue for d out when it meets d
@@ -211,9 +245,9 @@ module rss_fabric
       promised[u] += avail;
       return 1;
     end
-    if (deliver_on && dut_credit[u][s] > 0 && budget[u] >= 1.0) begin
+    if (deliver_on && (dut_credit[u][s] > 0 || blind[u]) && budget[u] >= 1.0) begin
       w = desc_word(int'(cfg_rack), s, fresh_desc());
-      dut_credit[u][s]--;
+      if (dut_credit[u][s] > 0) dut_credit[u][s]--;
       budget[u] -= 1.0;
       return 1;
     end

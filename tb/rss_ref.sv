@@ -26,7 +26,11 @@ module rss_ref
   input logic cfg_enable,
   input logic [5:0] cfg_rack,
   input logic [4:0] cfg_cap,
-  input logic [7:0] cfg_deadline
+  input logic [7:0] cfg_deadline,
+  input logic [7:0] cfg_uplink_off,
+  input logic [7:0] uplink_off_next,
+  input logic uplink_off_moving,
+  input int uplink_off_serial
 );
 
   // cycles from rst_n falling until the block is in reset at its ports
@@ -66,6 +70,7 @@ module rss_ref
   longint total_enq = 0;
   longint total_relay = 0;
   longint total_tx_desc = 0;
+  longint total_relay_tx = 0;
   longint total_dlv = 0;
   longint total_dlv_rx = 0;
   int expect_relay_drop = 0;
@@ -98,6 +103,36 @@ module rss_ref
   longint pending_pulse = 0;
   int pending_slot = 0;
   int pending_rack = 0;
+
+  // uplinks out of service, sampled in the cycle before slot_start
+  // While a write to UPLINK_OFF is on its way through the clock crossing, its
+  // landing cycle is not seen at the ports. A slot sampled in that window
+  // takes either value, and the first words of the slot tell which: an uplink
+  // that presents a word is in service, one silent for RESOLVE_WAIT cycles
+  // after the boundary, or until the first accept word, is out. The block
+  // shows its first offer word about nine cycles after the port boundary and
+  // its first accept word some eight cycles later.
+  localparam int RESOLVE_WAIT = 14;
+  logic [7:0] pending_off_old;
+  logic [7:0] pending_off_new;
+  logic [7:0] pending_unsure;
+  int pending_serial = 0;
+  logic [7:0] slot_off_old;
+  logic [7:0] slot_off_new;
+  int slot_serial = 0;
+  bit off_now [UPLINKS];
+  bit off_unsure [UPLINKS];
+  bit conn_unknown [UPLINKS];
+  int resolve_state = -1;
+  longint resolve_at = 0;
+  int landed_serial = -1;
+  int off_slots = 0;
+  int blocked_checks = 0;
+  int behind_sent = 0;
+  int resolved_slots = 0;
+  int off_rx_offer = 0;
+  int off_rx_dlv = 0;
+  int off_rx_relay = 0;
 
   // transmit side, per slot
   int offer_next [UPLINKS];
@@ -198,6 +233,7 @@ module rss_ref
 
   int trace = -1;
   bit trace_control = 0;
+  bit trace_off = 0;
   bit started = 0;
 
   // The enqueue port drops descriptors for the rack in force, which a CTRL
@@ -211,11 +247,25 @@ module rss_ref
     void'($value$plusargs("trace=%d", trace));
     void'($value$plusargs("trace_dest=%d", trace_dest));
     trace_control = $test$plusargs("trace_control");
-    worst_latency = 0;
+    trace_off = $test$plusargs("trace_off");
+    restart();
+  end
+
+  // the model as at time zero, before the first reset of the block
+  function automatic void restart();
+    status.delete();
+    origin.delete();
+    maybe.delete();
     for (int d = 0; d < racks; d++) begin
+      local_q[d] = {};
+      for (int u = 0; u < uplinks; u++) relay_q[d][u] = {};
+      relay_count[d] = 0;
+      local_maybe[d] = 0;
+      relay_maybe[d] = 0;
       last_enq[d] = -1;
       crossed[d] = -1;
       backlog_start[d] = 0;
+      turn_wait[d] = 0;
       for (int t = 0; t < HIST; t++) begin
         local_hist[d][t] = 0;
         local_low_hist[d][t] = 0;
@@ -225,8 +275,69 @@ module rss_ref
       for (int t = 0; t < 8; t++) local_upper[d][t] = 0;
       for (int t = 0; t < 4; t++) local_after[d][t] = 0;
     end
+    for (int u = 0; u < uplinks; u++) begin
+      dlv_q[u] = {};
+      for (int d = 0; d < racks; d++) credit_use_seen[u][d] = 0;
+    end
+    for (int b = 0; b < banks; b++) offer_first[b] = '0;
+
+    // slot, reset and write tracking
+    in_reset = 0;
+    reset_fall = 0;
+    flush_pending = 0;
+    started = 0;
+    cur_rack = 0;
+    slot_pulse_cycle = 0;
+    slot_begin = 0;
+    connected_count = 0;
+    pending_active = 0;
+    pending_boundary = 0;
+    pending_pulse = 0;
+    pending_slot = 0;
+    pending_rack = 0;
+    pending_serial = 0;
+    slot_off_old = '0;
+    slot_off_new = '0;
+    slot_serial = 0;
+    resolve_at = 0;
+    port_rack = 0;
+    port_rack_next = 0;
+    port_rack_at = -1;
+    recent_dest = '{-1, -1};
+    enq_full_check = 0;
+    enq_full_from = 0;
+    tx_valid_q = '0;
+    tx_ready_q = '0;
+    tx_data_q = '0;
+    dlv_valid_q = '0;
+    dlv_ready_q = '0;
+    dlv_desc_q = '0;
+    dlv_uplink_q = '0;
+
+    // results and test controls
+    total_relay_tx = 0;
+    off_slots = 0;
+    blocked_checks = 0;
+    behind_sent = 0;
+    resolved_slots = 0;
+    off_rx_offer = 0;
+    off_rx_dlv = 0;
+    off_rx_relay = 0;
+    worst_latency = 0;
+    latency_slots = 0;
+    grant_exact_checks = 0;
+    grant_bound_checks = 0;
+    exact_enable = 1;
+    first_slot = 0;
+    latency_with_missing = 0;
+    missing_this_slot = 0;
+    credit_use_check = 0;
+    credit_use_pairs = 0;
+    turn_uplink = -1;
+    turn_worst = 0;
+    turn_sent = 0;
     clear_all();
-  end
+  endfunction
 
   function automatic int cap_effective();
     if (cfg_cap == 0) return 1;
@@ -271,8 +382,16 @@ module rss_ref
     cur_slot = -1;
     self_uplink = -1;
     slot_count = 0;
+    resolve_state = -1;
+    landed_serial = -1;
+    pending_off_old = '0;
+    pending_off_new = '0;
+    pending_unsure = '0;
     for (int u = 0; u < uplinks; u++) begin
       conn[u] = 0;
+      off_now[u] = 0;
+      off_unsure[u] = 0;
+      conn_unknown[u] = 0;
       nb[u] = -1;
       lcredit_next[u] = 0;
       promised[u] = 0;
@@ -526,6 +645,60 @@ module rss_ref
         end
   endfunction
 
+  function automatic void sample_uplink_off();
+    pending_off_old = cfg_uplink_off;
+    pending_off_new = cfg_uplink_off;
+    pending_unsure = '0;
+    pending_serial = uplink_off_serial;
+    if (uplink_off_moving) begin
+      pending_off_new = uplink_off_next;
+      if (landed_serial == uplink_off_serial) pending_off_old = uplink_off_next;
+      else pending_unsure = cfg_uplink_off ^ uplink_off_next;
+    end
+  endfunction
+
+  // the slot took the written value (taken_new) or the one before
+  function automatic void resolve_off(bit taken_new);
+    if (resolve_state != 0) return;
+    resolve_state = taken_new ? 2 : 1;
+    resolved_slots++;
+    if (taken_new) landed_serial = slot_serial;
+    if (trace_off) $display("%0d slot %0d took the %s UPLINK_OFF value", cycle, cur_slot, taken_new ? "new" : "old");
+    for (int u = 0; u < uplinks; u++) begin
+      if (!off_unsure[u]) continue;
+      off_now[u] = taken_new ? slot_off_new[u] : slot_off_old[u];
+      off_unsure[u] = 0;
+      if (conn_unknown[u]) begin
+        conn_unknown[u] = 0;
+        conn[u] = !off_now[u];
+        if (conn[u]) connected_count++;
+      end
+    end
+  endfunction
+
+  function automatic void resolve_by_silence();
+    for (int u = 0; u < uplinks; u++)
+      if (conn_unknown[u]) begin
+        resolve_off(slot_off_new[u]);
+        break;
+      end
+    // only the self uplink's bit moved, which no word can show
+    if (resolve_state == 0) resolve_state = 3;
+  endfunction
+
+  // relay space of d is held at zero while the one uplink that meets d is out
+  function automatic bit blocked(int d);
+    int mu = 0;
+    if (d == cur_rack || d >= RACKS) return 0;
+    mu = meeting_uplink(cur_rack, d);
+    return off_now[mu] && !off_unsure[mu];
+  endfunction
+
+  function automatic bit block_unsure(int d);
+    if (d == cur_rack || d >= RACKS) return 0;
+    return off_unsure[meeting_uplink(cur_rack, d)];
+  endfunction
+
   function automatic void start_slot();
     int prev_slot = 0;
     bit was_active = 0;
@@ -548,12 +721,23 @@ module rss_ref
     slot_begin = cycle;
     self_uplink = -1;
     connected_count = 0;
+    slot_off_old = pending_off_old;
+    slot_off_new = pending_off_new;
+    slot_serial = pending_serial;
+    resolve_state = (pending_unsure != 0) ? 0 : -1;
+    resolve_at = cycle + RESOLVE_WAIT;
     for (int u = 0; u < uplinks; u++) begin
       nb[u] = neighbor(u, cur_slot, cur_rack);
-      conn[u] = (nb[u] != cur_rack);
-      if (!conn[u]) self_uplink = u;
-      else connected_count++;
+      off_now[u] = pending_off_old[u];
+      off_unsure[u] = pending_unsure[u];
+      conn[u] = (nb[u] != cur_rack) && !off_now[u] && !off_unsure[u];
+      conn_unknown[u] = (nb[u] != cur_rack) && off_unsure[u];
+      if (nb[u] == cur_rack) self_uplink = u;
+      else if (conn[u]) connected_count++;
     end
+    if (pending_off_old != 0 || pending_unsure != 0) off_slots++;
+    if (trace_off)
+      $display("%0d slot %0d starts, UPLINK_OFF %h, undecided %h toward %h", cycle, cur_slot, pending_off_old, pending_unsure, pending_off_new);
     clear_slot_tracking();
     for (int d = 0; d < racks; d++) backlog_start[d] = backlog(d);
 
@@ -688,6 +872,12 @@ module rss_ref
         fail($sformatf("uplink %0d: grant %0d for destination %0d above the offer %0d", u, g, d, field(counts, r)));
       if (!present && sure && g != 0)
         fail($sformatf("uplink %0d: grant %0d for destination %0d without an offer", u, g, d));
+      if (blocked(d)) begin
+        blocked_checks++;
+        if (g != 0)
+          fail($sformatf("slot %0d uplink %0d: grant %0d for destination %0d, met only on uplink %0d, which is out of service",
+                         cur_slot, u, g, d, meeting_uplink(cur_rack, d)));
+      end
     end
     accept_presented[b]++;
     if (accept_presented[b] == connected_count) check_grants(b);
@@ -727,17 +917,17 @@ module rss_ref
       left_prev = resv_prev[d] - consumed_prev[d];
       if (left_prev < 0) left_prev = 0;
       free_bound = 16 - (occ_low - relay_maybe[d]) - left_prev;
-      if (free_bound < 0) free_bound = 0;
+      if (free_bound < 0 || blocked(d)) free_bound = 0;
       grant_bound_checks++;
       if (grant_sum[b][d] > free_bound)
         fail($sformatf("slot %0d: %0d granted for destination %0d with at most %0d free (relay %0d, reserved %0d)",
                        cur_slot, grant_sum[b][d], d, free_bound, occ_low, left_prev));
       exact = exact_enable && bank_sure && occ_low == occ_high && relay_maybe[d] == 0 && resv_prev_known[b]
-              && consumed_prev_change[d] < from;
+              && consumed_prev_change[d] < from && !block_unsure(d);
       if (exact) begin
         grant_exact_checks++;
         free = 16 - occ_low - left_prev;
-        if (free < 0) free = 0;
+        if (free < 0 || blocked(d)) free = 0;
         for (int u = 0; u < uplinks; u++) begin
           g = 0;
           if (conn[u]) begin
@@ -820,8 +1010,10 @@ module rss_ref
         return;
       end
       relay_count[d]--;
+      total_relay_tx++;
     end
     status[value] = S_SENT;
+    if (st == S_LOCAL && blocked(d)) behind_sent++;
     if (d == nb[u]) begin
       if (lcredit[u] <= 0) fail($sformatf("uplink %0d: descriptor %h for the neighbor %0d without a link credit", u, value, d));
       lcredit[u]--;
@@ -878,6 +1070,11 @@ module rss_ref
       end
       if (!up_tx_valid[u]) continue;
       if ($isunknown(w)) fail($sformatf("uplink %0d: unknown bits in up_tx_data", u));
+      if (active && conn_unknown[u]) resolve_off(!slot_off_new[u]);
+      if (active && off_now[u] && nb[u] != cur_rack) begin
+        fail($sformatf("uplink %0d: word %h presented while out of service in slot %0d", u, w, cur_slot));
+        continue;
+      end
       if (!active || !conn[u]) begin
         fail($sformatf("uplink %0d: word %h presented with no connected neighbor", u, w));
         continue;
@@ -885,7 +1082,10 @@ module rss_ref
       if (cycle == slot_begin)
         fail($sformatf("uplink %0d: word presented at the slot boundary cycle", u));
       presented_new = !(tx_valid_q[u] && !tx_ready_q[u]) || cycle == slot_begin;
-      if (presented_new && w[47:46] == WORD_ACCEPT) check_accept(u, w);
+      if (presented_new && w[47:46] == WORD_ACCEPT) begin
+      if (resolve_state == 0) resolve_by_silence();
+      check_accept(u, w);
+    end
       if (!up_tx_ready[u]) continue;
       if (u == trace || (trace_dest >= 0 && w[47:46] == WORD_DESC && int'(w[45:40]) == trace_dest))
         $display("%0d tx %0d %h", cycle, u, w);
@@ -970,6 +1170,12 @@ module rss_ref
       tag = int'(w[45:43]);
       next_slot = modulo(cur_slot + 1, D);
       prev_slot = modulo(cur_slot - 1, D);
+      if (active && off_now[u] && nb[u] != cur_rack)
+        case (w[47:46])
+          WORD_OFFER: off_rx_offer++;
+          WORD_DESC: if (int'(w[45:40]) == cur_rack) off_rx_dlv++; else off_rx_relay++;
+          default: ;
+        endcase
       case (w[47:46])
         WORD_OFFER: begin
           b = int'(w[42:40]);
@@ -1182,7 +1388,9 @@ module rss_ref
         pending_boundary = cycle + 3;
       end
     end
+    if (pending && pending_active && cycle == pending_pulse + 1) sample_uplink_off();
     if (pending && cycle == pending_boundary) start_slot();
+    if (active && resolve_state == 0 && cycle >= resolve_at) resolve_by_silence();
     if (active && !missing_done && cycle >= slot_pulse_cycle + 2 + cfg_deadline + MARGIN_AFTER + 8) count_missing();
     if (active && up_tx_ready != 8'hFF) ready_dip = 1;
 

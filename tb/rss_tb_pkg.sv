@@ -28,6 +28,7 @@ package rss_tb_pkg;
   localparam logic [11:0] ADDR_IRQ_ENABLE = 12'h10C;
   localparam logic [11:0] ADDR_IRQ_STATUS = 12'h110;
   localparam logic [11:0] ADDR_SLOT = 12'h114;
+  localparam logic [11:0] ADDR_UPLINK_OFF = 12'h118;
   localparam logic [11:0] ADDR_CNT_RELAY_DROP = 12'h120;
   localparam logic [11:0] ADDR_CNT_DEST = 12'h124;
   localparam logic [11:0] ADDR_CNT_CONTROL = 12'h128;
@@ -57,6 +58,14 @@ package rss_tb_pkg;
     for (int u = 0; u < uplinks; u++)
       if (neighbor(u, slot, rack) == other) return 1;
     return 0;
+  endfunction
+
+  // the uplink on which rack meets other, once in each cycle of D slots
+  function automatic int meeting_uplink(int rack, int other);
+    for (int s = 0; s < D; s++)
+      for (int u = 0; u < uplinks; u++)
+        if (neighbor(u, s, rack) == other) return u;
+    return -1;
   endfunction
 
   // uplink words
