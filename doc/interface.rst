@@ -146,9 +146,10 @@ Slot timing at the ports
 ------------------------
 
 ``slot_pulse`` is high for one cycle ``P`` with ``slot_id``. The new slot
-begins at the uplink ports in cycle ``P+3``. Transfers on ``up_rx`` and
-``up_tx`` up to ``P+2`` belong to the old slot and the old neighbor, from
-``P+3`` on to the new ones. In slot ``s`` uplink ``u`` is connected to
+begins at the uplink ports in cycle ``P+3``. Words accepted on ``up_tx`` up
+to ``P+2`` belong to the old slot and the old neighbor, and from ``P+3`` on
+to the new ones. A received word is judged by its slot field (see `Receive
+rules`_). In slot ``s`` uplink ``u`` is connected to
 ``(D*u + s - R) mod RACKS``. The self uplink (the one connected to ``R``)
 sends nothing for the slot, and neither does an uplink that is out of
 service (``UPLINK_OFF``, release 1.1). The other uplinks are the connected
@@ -163,10 +164,16 @@ In each slot each connected uplink sends, in this order of priority:
    the neighbor, then local descriptors for other destinations on the credits
    that the neighbor granted.
 
-A control word is never held back behind a descriptor. The first offer word
-can appear in ``P+4``. The order of descriptors from different queues is free.
-Descriptors of one queue leave in the order they were enqueued, across all
-uplinks.
+The first offer word can appear in ``P+4``, and no other word leaves before
+the eighth offer word of the slot. While ``up_tx_ready`` is low, one
+descriptor or link-credit word taken into the port before a control word
+became due can go out ahead of it. No other word passes a due control word.
+
+Relay and direct reads have priority whenever the neighbor's bank can be
+read. An indirect word leaves ahead of a relay or direct word of the same
+uplink only while that bank is held for a write, or in the few cycles after
+the relay or direct word's entry is written. Descriptors of one queue leave
+in the order they were enqueued, across all uplinks.
 
 Exchange latency, from the last offer word of the slot accepted at any
 ``up_rx`` to the first accept word presented at each connected ``up_tx``, is
@@ -174,6 +181,9 @@ at most 12 cycles when every ``up_tx_ready`` is high.
 
 Receive rules
 -------------
+
+The slot field of a control word accepted from ``P+1`` on is judged against
+the new slot.
 
 .. list-table::
    :header-rows: 1
@@ -188,7 +198,7 @@ Receive rules
    * - offer, other slot
      - dropped, ``CNT_CONTROL`` counts it
    * - accept, slot current
-     - sets the credits of ``u`` for the eight destinations of its bank
+     - sets the credits of ``u`` for the ``D`` destinations of its bank
    * - accept, other slot
      - dropped, ``CNT_CONTROL``
    * - link credit, slot current
@@ -251,11 +261,11 @@ uplinks are free.
 Registers
 ---------
 
-Registers are 32 bits, at word addresses. Byte and halfword accesses
-(``hsize`` below 2) act on the whole word. Unlisted addresses read as zero
-and ignore writes with an OKAY response. Core registers are reached through
-the clock crossing, so their accesses take several ``hclk`` cycles with
-``hreadyout`` low.
+Registers are 32 bits, at word addresses. ``haddr[1:0]`` and ``hsize`` are
+ignored, and a write takes all 32 bits of ``hwdata``. Unlisted addresses
+read as zero and ignore writes with an OKAY response. Core registers are
+reached through the clock crossing, so their accesses take several ``hclk``
+cycles with ``hreadyout`` low.
 
 .. list-table::
    :header-rows: 1
@@ -313,7 +323,7 @@ the clock crossing, so their accesses take several ``hclk`` cycles with
      - clk
      - RO
      - 0
-     - [2:0] slot number, [6:4] shift ``k``, [8] slot active, [12] self uplink valid, [18:16] self uplink
+     - [2:0] slot number, [6:4] shift ``k``, [8] slot active, [12] self uplink valid, [18:16] self uplink, valid only while [12] is set
    * - 0x118
      - ``UPLINK_OFF``
      - clk
@@ -355,17 +365,25 @@ the clock crossing, so their accesses take several ``hclk`` cycles with
      - clk
      - RO
      - 0
-     - descriptors delivered, wrapping at 2^32
+     - descriptors transferred on the ``dlv`` lanes, wrapping at 2^32
 
-RC counters clear when read. A counter that counts in the same cycle as its
-read-clear keeps that cycle's count. ``IRQ_STATUS`` bit ``n`` is set in every
-cycle in which its counter counts, and a write of 1 clears it unless it is
-set again in that cycle. ``irq`` is ``|(IRQ_STATUS & IRQ_ENABLE)``, passed
-through a two-flop synchroniser and a register on ``hclk``.
+Bits outside the listed fields read as zero and are ignored on writes, so
+``CAP`` clamps the value of [4:0]. RC counters clear when read. A counter
+that counts in the same cycle as its read-clear keeps that cycle's count.
+``IRQ_STATUS`` bit ``n`` is set in every cycle in which its counter counts,
+and a write of 1 clears it unless it is set again in that cycle. ``irq`` is
+``|(IRQ_STATUS & IRQ_ENABLE)``, passed through a two-flop synchroniser and a
+register on ``hclk``.
 
-``CTRL`` changes take effect at the next slot start, except that clearing the
-enable stops slot processing at once: the current slot ends at the next
-``slot_pulse`` and no new one starts.
+``CTRL`` changes take effect at the next slot start. Clearing the enable lets
+the current slot run to the next ``slot_pulse``, and no new slot starts. If
+the enable is set again before that pulse, the pulse starts a normal slot,
+not a first slot after the enable. ``R`` is set after a core reset before
+local enqueue starts, and changed only after a core reset. Descriptors
+already queued for the rack that becomes ``R`` are never sent.
+
+A write to ``CAP`` or ``DEADLINE`` acts at once, and can apply to part of the
+banks of the slot in which it arrives.
 
 ``UPLINK_OFF`` is new in release 1.1, and reads as zero in release 1.0. Its
 changes take effect at the next slot start, as ``CTRL`` changes do. An uplink

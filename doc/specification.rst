@@ -125,14 +125,19 @@ Slot timing
 high. The port register samples it at the end of ``P``, the slot sequencer
 computes the new slot in ``P+1``, and every unit sees the internal strobe
 ``slot_start`` in cycle ``P+2``. At the uplink ports the new slot begins in
-cycle ``P+3``: a word transferred on ``up_tx`` or ``up_rx`` up to ``P+2``
-belongs to the old slot and the old neighbor, and from ``P+3`` on to the new
-one. The first offer word of the slot can appear on ``up_tx`` from ``P+4`` on.
+cycle ``P+3``: a word accepted on ``up_tx`` up to ``P+2`` belongs to the old
+slot and the old neighbor, and from ``P+3`` on to the new one. The first
+offer word of the slot can appear on ``up_tx`` from ``P+4`` on. A word
+accepted on ``up_rx`` is decoded in the next cycle at the earliest, and the
+slot number changes at the end of ``P+1``, so the slot field of a control
+word accepted from ``P+1`` on is judged against the new slot.
 
 Slots are 40 to 100 cycles long. The block is not specified for a pulse less
 than 40 cycles after the previous one. A pulse that arrives while the enable
-is off is ignored. The first pulse after the enable rises starts the first
-slot. Until then no uplink is connected.
+is off ends the active slot, if there is one, and starts none. The first
+pulse after the enable rises starts the first slot, unless a slot is still
+active (:doc:`interface`, section Registers). Until then no uplink is
+connected.
 
 Uplink words
 ------------
@@ -179,8 +184,8 @@ Offer receipt
    neighbors' pulses are skewed, and is dropped without being counted. A
    control word of any other slot is dropped and counted. Each uplink keeps one word per bank. A
    word of the next slot, from a neighbor whose pulse leads, is kept and used
-   once the local slot has advanced. ``DEADLINE`` plus 16 cycles must be less
-   than the slot length, so that a next-slot word never meets a current-slot
+   once the local slot has advanced. ``DEADLINE`` plus 16 cycles must not
+   exceed the slot length, so that a next-slot word never meets a current-slot
    word of the same bank that is still waiting for its grant. The reset value
    of 24 suits every allowed slot length. A current-slot word that arrives
    after its bank has been granted is not used.
@@ -233,7 +238,7 @@ Relay occupancy and reservations
 
 Credits
    An accept word of the current slot received on uplink ``u`` sets the
-   credits of ``u`` for the eight destinations of its bank. An accept word of
+   credits of ``u`` for the ``D`` destinations of its bank. An accept word of
    any other slot is dropped and counted. Each indirect descriptor sent on
    ``u`` for destination ``d`` uses one credit of ``(u, d)``. Credits lapse at
    ``slot_start``.
@@ -448,8 +453,9 @@ Shift choice
    uplinks to one bank, so reads never collide.
 
 Transmit order
-   Each uplink sends offer words first, then accept words, then link-credit
-   words, then descriptors in the order read.
+   Each uplink sends its eight offer words first, then accept words,
+   link-credit words and descriptors in that order of priority. Descriptors
+   leave in the order read.
 
 Local enqueue
 -------------
@@ -504,14 +510,14 @@ slots:
    * - ``delivery_per_cycle``
      - reported
 
-The run ``workload_off`` repeats the workload in rack 5 with uplink 3 out of
-service from before the window. Relay enqueue and dequeue keep the bound of
-one per cycle, since the relay drain stays above one by the derivation in
-`Uplinks out of service`_, and the latency keeps 12 cycles. The run also
-prints ``relay_drain_per_cycle``. The release 1.1 testbench holds its local
-enqueue to 0.98, a bound that `Local enqueue with one uplink out of
-service`_ shows to be without basis. Release 1.1 measured, in bench runs of
-seed 1 at 1.176 ns:
+The run ``workload_off`` takes the same traffic, from saturated neighbors,
+in rack 5 with uplink 3 out of service from before the window. Relay enqueue
+and dequeue keep the bound of one per cycle, since the relay drain stays
+above one by the derivation in `Uplinks out of service`_, and the latency
+keeps 12 cycles. The run also prints ``relay_drain_per_cycle``. The release
+1.1 testbench holds its local enqueue to 0.98, a bound that `Local enqueue
+with one uplink out of service`_ shows to be without basis. Release 1.1
+measured, in bench runs of seed 1 at 1.176 ns:
 
 .. list-table::
    :header-rows: 1
@@ -774,7 +780,8 @@ Fabric reset alone
    ``hresetn``, and after the reset no new request starts until the core's
    acknowledge of any abandoned request has fallen. A request that was in
    the core's synchroniser when ``hresetn`` rose is therefore completed with
-   the payload it started with.
+   the payload it started with. ``XSTATUS[0]`` is cleared, and is set again
+   while the core reset flag is still up.
 
 Modes are ``func`` and ``shift``. In ``func`` ``scan_en`` is held at 0 by
 case analysis. Full scan uses eight chains on ``clk`` and one on ``hclk``,
@@ -912,8 +919,9 @@ release 1.1 testbench and differs from it as follows:
   16-slot window under saturated traffic becomes the run
   ``workload_window``, and the run ``workload_saturated`` measures the
   saturated traffic in steady state (`Sustained throughput at 64 racks`_).
-- ``workload_off`` holds local enqueue to the derived bound of 1.0 in place
-  of 0.98 (`Local enqueue with one uplink out of service`_).
+- ``workload_off`` uses the saturated neighbors of ``workload_window``, and
+  holds local enqueue to the derived bound of 1.0 in place of 0.98 (`Local
+  enqueue with one uplink out of service`_).
 - The run ``fill_drain`` enqueues, in every cycle of 16 slots, for the
   racks that the uplinks meet, so that local queues take writes while their
   direct words are accepted, and a write and an acceptance of one queue
@@ -991,6 +999,24 @@ and uses 64-cycle slots. They differ in what the neighbors offer.
      - 64
      - 32
      - ``saturated_local_enqueue_per_cycle`` and so on
+
+In all three runs each neighbor starts its slot in ``P+3``, without skew,
+and presents one word at a time, chosen in this order of priority:
+
+1. its eight offer words, bank 0 first,
+2. the accept word of the next bank, once this block's offer word of that
+   bank has been accepted, with each count granted up to 2, as a rack with
+   ``CAP`` of 2 and room in every relay queue would grant it,
+3. a link-credit word, when two credits are free, or one and no relay
+   descriptor is waiting,
+4. a delivery, on a link credit of this block, at one in seven cycles from
+   the slot start with up to four saved,
+5. a relay descriptor for each grant in this block's accept words of the
+   slot, without a gap. Grants not used by the end of the slot lapse.
+
+A neighbor has four credits free at the start of its slot. It models no
+delivery FIFO, so each delivery-class word of this block frees its credit
+again in the cycle in which it is accepted at ``up_tx``.
 
 Each run prints the local and relay occupancy at every slot. A run whose
 mean occupancy over the last eight slots of its window exceeds that over the

@@ -63,8 +63,8 @@ module rss_ahb (
       hresp <= 1'b0;
     end else begin
       case (state)
-        // The fabric reset comes through a three-stage pipeline, so the bus
-        // master can be reset two cycles before this block. The write data
+        // The fabric reset comes through its port register, one stage, so
+        // the bus master can be reset a cycle before this block. The write data
         // is taken in the first data phase cycle and the request starts two
         // cycles later, so a transfer whose master was reset never reaches
         // the core.

@@ -42,7 +42,7 @@ reason = "the request payload is held on the fabric side from before the request
 scheme = "qualified"
 from = ["crossing.response"]
 to = ["slave.hrdata"]
-reason = "the read data is held in the core from before the acknowledge rises until the request falls, and the AHB slave takes it only behind the synchronised acknowledge"
+reason = "response loads at the same core clock edge at which acknowledge rises. The AHB slave loads hrdata only after acknowledge has passed the two hclk flops of its synchroniser, at least two hclk periods later, and the maximum delay of one core period on clk to hclk paths bounds the response path well within that. response then holds until the next request is taken"
 
 [[allow]]
 what = "unread_input"
