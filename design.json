@@ -59,9 +59,9 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=slot_boundary",
-      "+test=offers,reservation",
-      "+test=delivery_stall",
+      "+test=slot_boundary,reenable_grants",
+      "+test=offers,reservation,early_offers",
+      "+test=delivery_stall,kept_offers,kept_credits",
       "+test=core_reset,fabric_reset",
       "+test=enq_full",
       "+test=bank_burst",

@@ -93,6 +93,10 @@ module rss #(
   wire [5:0]  slot_rack;
   wire [7:0]  bank_off;
   wire [RACKS/8-1:0] row_carry;
+  wire        pulse_tick;
+  wire [2:0]  pulse_num;
+  wire [2:0]  pulse_prev;
+  wire [2:0]  pulse_next;
 
   rss_slot #(
     .RACKS (RACKS)
@@ -118,7 +122,11 @@ module rss #(
     .bank_off    (bank_off),
     .row_carry   (row_carry),
     .neighbor    (neighbor),
-    .slot_rack   (slot_rack)
+    .slot_rack   (slot_rack),
+    .pulse_tick  (pulse_tick),
+    .pulse_num   (pulse_num),
+    .pulse_prev  (pulse_prev),
+    .pulse_next  (pulse_next)
   );
 
   // uplink slice signals
@@ -162,6 +170,8 @@ module rss #(
   wire [7:0]   uplink_dest_drop;
   wire [7:0]   uplink_control_drop;
 
+  // The uplinks take the numbers of the latest slot_pulse, which equal the
+  // slot's while a slot runs and go on with the pulses while none does.
   generate
     for (u = 0; u < 8; u = u + 1) begin : uplink
       rss_uplink #(
@@ -178,9 +188,10 @@ module rss #(
         .up_tx_ready      (up_tx_ready[u]),
         .up_tx_data       (up_tx_data[48*u +: 48]),
         .slot_start       (slot_start),
-        .slot_num         (slot_num),
-        .slot_prev        (slot_prev),
-        .slot_next        (slot_next),
+        .pulse_tick       (pulse_tick),
+        .slot_num         (pulse_num),
+        .slot_prev        (pulse_prev),
+        .slot_next        (pulse_next),
         .slot_epoch       (slot_epoch),
         .connected        (connected),
         .neighbor         (neighbor),

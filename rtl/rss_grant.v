@@ -704,6 +704,12 @@ module rss_grant #(
           table_tag0[s9_bank] <= s9_slot;
         end
       end
+      // Tables written before the enable was cleared could carry the tag of
+      // a slot after it, so the first slot after the enable drops them all.
+      if (slot_start && slot_active && !active_before) begin
+        table_valid0 <= 8'd0;
+        table_valid1 <= 8'd0;
+      end
       for (d = 0; d < RACKS; d = d + 1) begin
         reserved0[d] <= next_reserved0[d];
         reserved1[d] <= next_reserved1[d];

@@ -1,5 +1,6 @@
 module rss_skid #(
-  parameter WIDTH = 8
+  parameter WIDTH = 8,
+  parameter READY_IN_RESET = 1'b0
 ) (
   input              clk,
   input              reset,
@@ -58,7 +59,7 @@ module rss_skid #(
   // ready follows the spare entry
   always @(posedge clk) begin
     if (reset) begin
-      in_ready <= 1'b0;
+      in_ready <= READY_IN_RESET;
     end else begin
       in_ready <= ~(spare_fill | (spare_valid & ~load));
     end

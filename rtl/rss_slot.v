@@ -24,7 +24,12 @@ module rss_slot #(
   output reg [7:0] bank_off,
   output reg [RACKS/8-1:0] row_carry,
   output reg [47:0] neighbor,
-  output reg [5:0] slot_rack
+  output reg [5:0] slot_rack,
+
+  output reg pulse_tick,
+  output reg [2:0] pulse_num,
+  output reg [2:0] pulse_prev,
+  output reg [2:0] pulse_next
 );
 
   localparam D = RACKS / 8;
@@ -240,9 +245,28 @@ module rss_slot #(
     end
   end
 
+  // latest pulse, also one that starts no slot
+  // The uplinks age their kept control words by these, so that a word kept
+  // while no slot runs ends with the slot that it was sent for.
+  always @(posedge gated_clk) begin
+    if (core_reset) begin
+      pulse_tick <= 1'b0;
+      pulse_num <= 3'd0;
+      pulse_prev <= 3'd0;
+      pulse_next <= 3'd0;
+    end else begin
+      pulse_tick <= pulse_seen;
+      if (pulse_seen) begin
+        pulse_num <= pulse_id;
+        pulse_prev <= (pulse_id == 3'd0) ? LAST_SLOT : pulse_id - 3'd1;
+        pulse_next <= (pulse_id == LAST_SLOT) ? 3'd0 : pulse_id + 3'd1;
+      end
+    end
+  end
+
   // tables follow the rack two cycles late, and are empty after reset
   wire table_stale = !table_valid || (cfg_rack != rack_first) || (rack_first != rack_table);
 
-  assign gate_enable = core_reset || begin_slot || slot_start || table_stale;
+  assign gate_enable = core_reset || pulse_seen || pulse_tick || table_stale;
 
 endmodule

@@ -14,6 +14,7 @@ module rss_uplink #(
   output [47:0] up_tx_data,
 
   input slot_start,
+  input pulse_tick,
   input [2:0] slot_num,
   input [2:0] slot_prev,
   input [2:0] slot_next,
@@ -279,7 +280,7 @@ module rss_uplink #(
     for (b = 0; b < 8; b = b + 1) begin
       offer_tag_next[b] = offer_tag[b];
       offer_valid_next[b] = offer_valid[b];
-      if (slot_start && (offer_tag[b] != slot_num)) begin
+      if (pulse_tick && (offer_tag[b] != slot_num)) begin
         offer_valid_next[b] = 1'b0;
       end
       if (offer_write && (rx_bank == b[2:0])) begin
@@ -444,8 +445,11 @@ module rss_uplink #(
     end
   end
 
+  // The port is emptied at each slot start and takes a word in the next
+  // cycle, the only one in which the offer bus shows bank 0.
   rss_skid #(
-    .WIDTH(62)
+    .WIDTH(62),
+    .READY_IN_RESET(1'b1)
   ) transmit_port (
     .clk(clk),
     .reset(core_reset || slot_start),
@@ -493,8 +497,8 @@ module rss_uplink #(
   wire [3:0] credit_add = credit_current ? decode_word[3:0] : 4'd0;
   wire [3:0] pending_add = credit_next ? decode_word[3:0] : 4'd0;
   wire credit_use = send_desc && head_delivery;
-  wire [4:0] credit_sum = slot_start ? ({1'b0, link_pending} + {1'b0, credit_add}) : ({1'b0, link_credit} + {1'b0, credit_add} - {4'd0, credit_use});
-  wire [4:0] pending_sum = slot_start ? {1'b0, pending_add} : ({1'b0, link_pending} + {1'b0, pending_add});
+  wire [4:0] credit_sum = pulse_tick ? ({1'b0, link_pending} + {1'b0, credit_add}) : ({1'b0, link_credit} + {1'b0, credit_add} - {4'd0, credit_use});
+  wire [4:0] pending_sum = pulse_tick ? {1'b0, pending_add} : ({1'b0, link_pending} + {1'b0, pending_add});
 
   always @(posedge clk) begin
     if (core_reset) begin
@@ -541,6 +545,6 @@ module rss_uplink #(
     end
   end
 
-  assign gate_enable = core_reset || slot_start || offer_write || accept_write || relay_push || relay_pop || delivery_push || delivery_pop || tx_push || tx_pop;
+  assign gate_enable = core_reset || pulse_tick || offer_write || accept_write || relay_push || relay_pop || delivery_push || delivery_pop || tx_push || tx_pop;
 
 endmodule

@@ -44,6 +44,10 @@ module rss_fabric
   int ready_mode [UPLINKS];
   int ready_percent = 80;
   logic [47:0] inject_q [UPLINKS][$];
+  // words presented whether or not a session runs, ahead of any other
+  logic [47:0] raw_q [UPLINKS][$];
+  // leading neighbors keep their schedule while the block's enable is clear
+  bit lead_through_disable = 0;
 
   // neighbor sessions
   bit dut_active = 0;
@@ -90,6 +94,7 @@ module rss_fabric
     deliver_rate = 1.0 / 7.0;
     idle_percent = 0;
     grant_pairs_on = 0;
+    lead_through_disable = 0;
     skew_random = 0;
     ready_percent = 80;
     for (int u = 0; u < uplinks; u++) begin
@@ -99,6 +104,7 @@ module rss_fabric
       skew[u] = 0;
       ready_mode[u] = 0;
       inject_q[u] = {};
+      raw_q[u] = {};
       presented[u] = 0;
       word[u] = '0;
       session_on[u] = 0;
@@ -278,7 +284,7 @@ module rss_fabric
 
     for (int u = 0; u < uplinks; u++) begin
       // a leading neighbor starts its slot before the block does
-      if (dut_active && skew[u] < 0 && cfg_enable) begin
+      if (dut_active && skew[u] < 0 && (cfg_enable || lead_through_disable)) begin
         if (last_pulse >= 0 && cycle == last_pulse + 3 + skew[u] && session_slot[u] != last_pulse_slot)
           start_session(u, last_pulse_slot);
         else if (next_pulse >= 0 && cycle == next_pulse + 3 + skew[u] && session_slot[u] != next_slot)
@@ -321,6 +327,7 @@ module rss_fabric
         end_session(u);
         session_slot[u] = -1;
         inject_q[u] = {};
+        raw_q[u] = {};
       end
       clear_words();
       clear_racks();
@@ -343,6 +350,10 @@ module rss_fabric
         budget[u] += deliver_rate;
         if (budget[u] > 4.0) budget[u] = 4.0;
         if (relay_wait[u] > 0) relay_wait[u]--;
+      end
+      if (!presented[u] && !in_reset && raw_q[u].size() > 0) begin
+        presented[u] = 1;
+        word[u] = raw_q[u].pop_front();
       end
       if (!presented[u] && session_on[u] && !silent[u] && !chance(idle_percent))
         if (next_word(u, w)) begin

@@ -99,6 +99,12 @@ module rss_ref
   int connected_count = 0;
   bit pending = 0;
   bit pending_active = 0;
+
+  // The block judges control words by the latest pulse, also one that starts
+  // no slot, and at each pulse keeps only offer words of that pulse's slot.
+  int pulse_slot = 0;
+  longint tick_at = -1;
+  int tick_slot = 0;
   longint pending_boundary = 0;
   longint pending_pulse = 0;
   int pending_slot = 0;
@@ -379,6 +385,9 @@ module rss_ref
   function automatic void clear_all();
     active = 0;
     pending = 0;
+    pulse_slot = 0;
+    tick_at = -1;
+    tick_slot = 0;
     cur_slot = -1;
     self_uplink = -1;
     slot_count = 0;
@@ -623,7 +632,7 @@ module rss_ref
             fail($sformatf("slot %0d: no accept word presented on uplink %0d", cur_slot, u));
           end
           else begin
-            lat = int'(accept_first[u] - last_offer_time[cur_slot]);
+            lat = int'(accept_first[u] - ((last_offer_time[cur_slot] > slot_pulse_cycle) ? last_offer_time[cur_slot] : slot_pulse_cycle));
             if (lat > worst_latency) worst_latency = lat;
             if (lat > LATENCY_GOAL)
               fail($sformatf("slot %0d uplink %0d: exchange latency %0d cycles", cur_slot, u, lat));
@@ -708,7 +717,12 @@ module rss_ref
     if (!pending_active) begin
       active = 0;
       slot_begin = cycle;
-      for (int u = 0; u < uplinks; u++) conn[u] = 0;
+      for (int u = 0; u < uplinks; u++) begin
+        conn[u] = 0;
+        promised_prev[u] = promised[u];
+        promised[u] = 0;
+      end
+      promised_prev_until = cycle - 3 + 2 + 16;
       return;
     end
     prev_slot = cur_slot;
@@ -765,14 +779,28 @@ module rss_ref
       for (int b = 0; b < banks; b++)
         rx_offer_time[u][b][modulo(cur_slot + 1, D)] = -1;
 
-    // link credits and promises
+    // promises
     for (int u = 0; u < uplinks; u++) begin
-      lcredit[u] = lcredit_next[u];
-      lcredit_next[u] = 0;
       promised_prev[u] = promised[u];
       promised[u] = 0;
     end
     promised_prev_until = slot_pulse_cycle + 2 + 16;
+  endfunction
+
+  // every pulse, after any slot start: offer words of other slots lapse, and
+  // next-slot link credits become the current ones
+  function automatic void age_words(int n);
+    pulse_slot = n;
+    for (int t = 0; t < banks; t++) begin
+      if (t == n) continue;
+      last_offer_time[t] = -1;
+      for (int u = 0; u < uplinks; u++)
+        for (int b = 0; b < banks; b++) rx_offer_time[u][b][t] = -1;
+    end
+    for (int u = 0; u < uplinks; u++) begin
+      lcredit[u] = lcredit_next[u];
+      lcredit_next[u] = 0;
+    end
   endfunction
 
   // words presented by the block
@@ -1157,19 +1185,22 @@ module rss_ref
     int d = 0;
     int next_slot = 0;
     int prev_slot = 0;
+    int judged = 0;
     bit solicited = 0;
     logic [33:0] value;
     for (int u = 0; u < uplinks; u++) begin
       if (!(up_rx_valid[u] && up_rx_ready[u])) continue;
       w = up_rx_data[48*u +: 48];
       if (u == trace) $display("%0d rx %0d %h", cycle, u, w);
-      if (!active && !flush_pending) begin
-        fail($sformatf("uplink %0d: bench word accepted with no slot", u));
+      if (!active && !flush_pending && w[47:46] == WORD_DESC) begin
+        fail($sformatf("uplink %0d: bench descriptor accepted with no slot", u));
         continue;
       end
+      // control words while no slot runs are judged by the latest pulse
+      judged = active ? cur_slot : pulse_slot;
       tag = int'(w[45:43]);
-      next_slot = modulo(cur_slot + 1, D);
-      prev_slot = modulo(cur_slot - 1, D);
+      next_slot = modulo(judged + 1, D);
+      prev_slot = modulo(judged - 1, D);
       if (active && off_now[u] && nb[u] != cur_rack)
         case (w[47:46])
           WORD_OFFER: off_rx_offer++;
@@ -1179,8 +1210,8 @@ module rss_ref
       case (w[47:46])
         WORD_OFFER: begin
           b = int'(w[42:40]);
-          control_drop(tag != cur_slot && tag != next_slot && tag != prev_slot);
-          if (tag == cur_slot || tag == next_slot) begin
+          control_drop(tag != judged && tag != next_slot && tag != prev_slot);
+          if (tag == judged || tag == next_slot) begin
             rx_offer[u][b][tag] = w[39:0];
             rx_offer_time[u][b][tag] = cycle;
             if (cycle > last_offer_time[tag]) last_offer_time[tag] = cycle;
@@ -1188,8 +1219,8 @@ module rss_ref
         end
         WORD_ACCEPT: begin
           b = int'(w[42:40]);
-          control_drop(tag != cur_slot && tag != prev_slot);
-          if (tag == cur_slot)
+          control_drop(tag != judged && tag != prev_slot);
+          if (active && tag == cur_slot)
             for (int r = 0; r < rows; r++) begin
               icredit[u][D * b + r] = field(w[39:0], r);
               credit_given[u][D * b + r] = field(w[39:0], r);
@@ -1197,8 +1228,8 @@ module rss_ref
             end
         end
         WORD_CREDIT: begin
-          control_drop(tag != cur_slot && tag != next_slot && tag != prev_slot);
-          if (tag == cur_slot) lcredit[u] += int'(w[3:0]);
+          control_drop(tag != judged && tag != next_slot && tag != prev_slot);
+          if (tag == judged) lcredit[u] += int'(w[3:0]);
           else if (tag == next_slot) lcredit_next[u] += int'(w[3:0]);
         end
         default: begin
@@ -1374,6 +1405,8 @@ module rss_ref
     end
     if (cycle == port_rack_at) port_rack = port_rack_next;
     if (slot_pulse && rst_n && !flush_pending) begin
+      tick_at = cycle + 3;
+      tick_slot = int'(slot_id);
       if (cfg_enable) begin
         pending = 1;
         pending_active = 1;
@@ -1390,6 +1423,7 @@ module rss_ref
     end
     if (pending && pending_active && cycle == pending_pulse + 1) sample_uplink_off();
     if (pending && cycle == pending_boundary) start_slot();
+    if (cycle == tick_at) age_words(tick_slot);
     if (active && resolve_state == 0 && cycle >= resolve_at) resolve_by_silence();
     if (active && !missing_done && cycle >= slot_pulse_cycle + 2 + cfg_deadline + MARGIN_AFTER + 8) count_missing();
     if (active && up_tx_ready != 8'hFF) ready_dip = 1;

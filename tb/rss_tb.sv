@@ -925,6 +925,111 @@ module rss_tb;
     if (ref_model.expect_missing_min < 8) fail("no missing offer words were provoked");
   endtask
 
+  // neighbors that lead by up to 15 cycles and send their offers from their own P+4
+  task automatic test_early_offers();
+    int leads [4] = '{4, 7, 10, 15};
+    watchdog = 4200;
+    power_on();
+    configure(RACK_MAIN, 2, 24);
+    full_traffic();
+    start_slots(64);
+    foreach (leads[i]) begin
+      for (int u = 0; u < uplinks; u++) fabric.skew[u] = -leads[i];
+      wait_pulses(5);
+      $display("lead %0d: worst exchange latency so far %0d cycles in %0d slots", leads[i],
+               ref_model.worst_latency, ref_model.latency_slots);
+    end
+    if (ref_model.latency_slots < 16) fail($sformatf("exchange latency timed in %0d slots only", ref_model.latency_slots));
+  endtask
+
+  // The enable is cleared after a slot start and set again after one to D
+  // more pulses. Neighbors never send on the grants, so the reservations stay,
+  // and the second slot after the enable must subtract only the first slot's
+  // totals, which are zero.
+  task automatic test_reenable_grants();
+    int checks = 0;
+    watchdog = 4200;
+    power_on();
+    configure(RACK_MAIN, 16, 24);
+    traffic_off();
+    fabric.offer_mode = 3;
+    for (int d = 0; d < racks; d++) fabric.offer_table[d] = 1 + (5 * d) % 16;
+    fabric.neighbor_cap = 16;
+    fabric.relay_on = 0;
+    start_slots(64);
+    wait_pulses(3);
+    for (int k = 0; k < D; k++) begin
+      wait_after_pulse(6);
+      write_ctrl(RACK_MAIN, 0);
+      wait_pulses(1 + k);
+      wait_after_pulse(6);
+      write_ctrl(RACK_MAIN, 1);
+      checks = ref_model.grant_exact_checks;
+      wait_pulses(2);
+      wait_after_pulse(60);
+      $display("enable set again after %0d ignored pulses: %0d exact grant checks in the first two slots", k,
+               ref_model.grant_exact_checks - checks);
+      if (ref_model.grant_exact_checks - checks < racks)
+        fail($sformatf("only %0d exact grant checks after the enable", ref_model.grant_exact_checks - checks));
+    end
+  endtask
+
+  // Leading neighbors send the next slot's offers, then the enable is cleared,
+  // so the next pulse ends the slot they were sent for. After exactly D pulses
+  // the enable is set again, and the first slot has the same number. One
+  // neighbor is silent there, so every bank waits for the deadline and its
+  // eight words are counted as missing.
+  task automatic test_kept_offers();
+    int s = 0;
+    int quiet = 0;
+    watchdog = 3600;
+    power_on();
+    configure(RACK_MAIN, 2, 24);
+    full_traffic();
+    fabric.lead_through_disable = 1;
+    for (int u = 0; u < uplinks; u++) fabric.skew[u] = -10;
+    start_slots(64);
+    wait_pulses(3);
+    wait_after_pulse(6);
+    s = ref_model.cur_slot;
+    write_ctrl(RACK_MAIN, 0);
+    wait_pulses(D);
+    quiet = 0;
+    while (neighbor(quiet, modulo(s + 1, D), RACK_MAIN) == RACK_MAIN) quiet++;
+    fabric.silent[quiet] = 1;
+    wait_after_pulse(6);
+    write_ctrl(RACK_MAIN, 1);
+    wait_pulses(2);
+    fabric.silent[quiet] = 0;
+    $display("slot %0d after %0d pulses without a slot: uplink %0d silent, %0d to %0d missing offer words expected",
+             modulo(s + 1, D), D - 1, quiet, ref_model.expect_missing_min, ref_model.expect_missing_max);
+    if (ref_model.expect_missing_min < 8) fail("the silent neighbor's offer words were not counted as missing");
+  endtask
+
+  // While the enable is clear, each neighbor sends the link-credit word that
+  // it owes its current neighbor, with that slot's number and 4 credits. The
+  // neighbors of the first slot after the enable send no word, so no
+  // descriptor for a neighbor may leave in that slot.
+  task automatic test_kept_credits();
+    watchdog = 3600;
+    power_on();
+    configure(RACK_MAIN, 2, 24);
+    full_traffic();
+    start_slots(64);
+    wait_pulses(3);
+    wait_after_pulse(6);
+    write_ctrl(RACK_MAIN, 0);
+    repeat (2) begin
+      wait_pulses(1);
+      wait_after_pulse(20);
+      for (int u = 0; u < uplinks; u++) fabric.raw_q[u].push_back(credit_word(int'(slot_id), 4));
+    end
+    for (int u = 0; u < uplinks; u++) fabric.silent[u] = 1;
+    write_ctrl(RACK_MAIN, 1);
+    wait_pulses(2);
+    for (int u = 0; u < uplinks; u++) fabric.silent[u] = 0;
+  endtask
+
   // delivery port stopped
   bit rx_ready_watch = 0;
 
@@ -1936,6 +2041,10 @@ module rss_tb;
       "uplink_off_register": test_uplink_off_register();
       "uplink_out": test_uplink_out();
       "workload_off": test_workload_off();
+      "early_offers": test_early_offers();
+      "reenable_grants": test_reenable_grants();
+      "kept_offers": test_kept_offers();
+      "kept_credits": test_kept_credits();
       default: begin
         fail($sformatf("unknown test %s", name));
         finish();
