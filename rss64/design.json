@@ -60,12 +60,12 @@
     "plusargs": [
       "+test=workload",
       "+test=workload_window",
-      "+test=slot_boundary,delivery_stall",
-      "+test=offers,reservation",
+      "+test=slot_boundary,delivery_stall,reenable_grants",
+      "+test=offers,reservation,early_offers",
       "+test=core_reset,fabric_reset",
       "+test=enq_full,bank_burst,fill_drain",
       "+test=registers,uplink_off_register",
-      "+test=uplink_out",
+      "+test=uplink_out,kept_offers,kept_credits",
       "+test=errors",
       "+test=errors +rack=14",
       "+test=workload_off",

@@ -948,7 +948,7 @@ module rss_tb;
   // totals, which are zero.
   task automatic test_reenable_grants();
     int checks = 0;
-    watchdog = 4200;
+    watchdog = 1400 + 64 * (6 + 4 * D + D * (D - 1) / 2);
     power_on();
     configure(RACK_MAIN, 16, 24);
     traffic_off();
