@@ -175,15 +175,21 @@ uplink only while that bank is held for a write, or in the few cycles after
 the relay or direct word's entry is written. Descriptors of one queue leave
 in the order they were enqueued, across all uplinks.
 
-Exchange latency, from the last offer word of the slot accepted at any
-``up_rx`` to the first accept word presented at each connected ``up_tx``, is
+Exchange latency, counted from the later of the last offer word of the slot
+accepted at any ``up_rx`` and cycle ``P``, to the first accept word presented
+at each connected ``up_tx``, is
 at most 12 cycles when every ``up_tx_ready`` is high.
 
 Receive rules
 -------------
 
 The slot field of a control word accepted from ``P+1`` on is judged against
-the new slot.
+the new slot. The slot is that of the latest ``slot_pulse``, also while no
+slot runs. At every pulse, also one that starts no slot, the uplink keeps only
+the offer words of that pulse's slot, and loads or drops the link credits
+kept for the next slot. So the first slot after the enable rises counts only
+the words received for it since the pulse before it, and ``CNT_CONTROL``
+counts words received while no slot runs as in any slot.
 
 .. list-table::
    :header-rows: 1

@@ -190,6 +190,16 @@ Offer receipt
    of 24 suits every allowed slot length. A current-slot word that arrives
    after its bank has been granted is not used.
 
+   Control words are judged against the number of the latest
+   ``slot_pulse``, which is the slot's number while a slot runs, and goes on
+   with the pulses while none does. At every pulse, also one that starts no
+   slot, each uplink keeps only the offer words of that pulse's slot. So the
+   first slot after the enable rises uses only the words received for it
+   since the pulse before it, among them those that leading neighbors send
+   for it before its own pulse, and no word kept from an earlier slot of the
+   same number. ``CNT_CONTROL`` counts the words received while no slot runs
+   by the same rule.
+
 Grants
    The grant engine handles one bank a cycle, in bank order. It starts bank
    ``b`` as soon as the word of bank ``b`` of the current slot is present from
@@ -212,7 +222,9 @@ Grants
    In the first slot after the enable rises, every grant is zero. A core
    reset loses the reservations, while descriptors that neighbors send on
    grants from before the reset may still arrive, and new grants in that slot
-   could then overfill a queue.
+   could then overfill a queue. That slot also drops the reservations of the
+   slots before the enable was cleared, so that the second slot subtracts
+   only the first slot's totals, which are zero.
 
 Accepts
    For each bank, the grant engine sends accept word ``b`` on every connected
@@ -245,8 +257,9 @@ Credits
 
 Exchange latency
    Latency is counted from the cycle in which the last offer word of the slot
-   is accepted at any ``up_rx`` port to the cycle in which the first accept
-   word of the slot is presented at each connected ``up_tx`` port. It is at
+   is accepted at any ``up_rx`` port, or from the slot's pulse ``P`` if that
+   is later, to the cycle in which the first accept word of the slot is
+   presented at each connected ``up_tx`` port. It is at
    most 12 cycles without contention, that is with every ``up_tx_ready`` high
    and the neighbors' offers arriving within the deadline. The derivation is
    in `Pipeline and latency`_.
@@ -362,6 +375,10 @@ receiver.
   delivery-class descriptor waits at the head of the uplink's transmit buffer
   until a credit is there. A link-credit word of the next slot is kept and
   applied at ``slot_start``, and one of any other slot is dropped and counted.
+  As offer words are, link-credit words are judged by the latest pulse, and
+  next-slot credits not loaded by the pulse after them are dropped there, so
+  the first slot after the enable starts only with the credits received for
+  it since the pulse before it.
 - The receiver promises credits to the current neighbor: at any time
   ``4 - fifo_entries - promised - promised_previous`` more, sent in one word
   when that is above zero and the uplink has no offer or accept word to send.
@@ -675,6 +692,16 @@ so the word of bank 0 from the last neighbor arrives seven cycles before the
 last word of all, and its accept leaves ten cycles after it arrived. The
 latency is then about three cycles, and at most ten for a neighbor that sends
 all eight words in one burst after the others.
+
+An uplink sends its own eight offer words before any accept word. The
+transmit port takes the word of bank 0 in ``P+3``, as the offer bus shows it
+in the first cycle after ``slot_start``, so the offer words leave in ``P+4``
+to ``P+11`` and the first accept word can leave in ``P+12``. Offers that come
+in early, from neighbors whose pulses lead, therefore wait at most until
+``P+12``, 12 cycles after ``P``, which is why the latency counts from ``P``
+when the last offer word is earlier. With every offer word from ``P`` on, the
+accept of bank 0 leaves by the later of ``P+12`` and ten cycles after the
+last word, within 12 cycles of that word.
 
 Units
 -----
