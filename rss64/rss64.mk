@@ -158,18 +158,17 @@ rss64-traces-bad: $(R64_TRACES)/rtl/bench
 	    echo "FAIL  the trace comparison passes traces of two seeds"; exit 1; fi; \
 	  test -s $(R64_TRACES)/workload_off.simulator && echo "the trace comparison fails on traces of two seeds"
 
-# The same sustained runs at 48 racks, on a copy of the release 1.1 sources
-# whose bench takes tests/cases/release11_sustained.patch. The released
-# benches are not changed.
+# The same sustained runs at 48 racks, on a copy of rtl/ and tb/ whose bench
+# takes tests/cases/sustained48.patch. The bench of rss is not changed.
 R48_BUILD := build/sustain48
 R48_JSON := $(R48_BUILD)/design.json
 R48_MAKE = $(MAKE) --no-print-directory DESIGN_JSON=$(R48_JSON) SYNTH_DIR=$(R48_BUILD) SIM_DIR=$(R48_BUILD)
 .PHONY: sustain48-source sustain48-sustained sustain48-seeds
 
-$(R48_BUILD)/patched.stamp: $(wildcard rtl/*.v tb/*.sv) tests/cases/release11_sustained.patch design.json
+$(R48_BUILD)/patched.stamp: $(wildcard rtl/*.v tb/*.sv) tests/cases/sustained48.patch design.json
 	rm -rf $(R48_BUILD)/src && mkdir -p $(R48_BUILD)/src
 	cp -r rtl tb $(R48_BUILD)/src/
-	patch -s -p1 -d $(R48_BUILD)/src < tests/cases/release11_sustained.patch
+	patch -s -p1 -d $(R48_BUILD)/src < tests/cases/sustained48.patch
 	sed -e 's|"rtl/|"$(R48_BUILD)/src/rtl/|' -e 's|"tb/|"$(R48_BUILD)/src/tb/|' design.json > $(R48_JSON)
 	touch $@
 
