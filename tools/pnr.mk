@@ -3,3 +3,7 @@
 # rebuilt from the same inputs gives the same database.
 PNR_THREADS ?= 8
 PNR = laypnr -threads $(PNR_THREADS) -no_splash -exit
+
+# Nets from the clock tree into clock-gate inputs alone take the grade's
+# clock layers by the router's own per-net setting, which route.tcl reads.
+export RSS_ROUTE_LAYERS := tools/route_layers.tcl
