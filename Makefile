@@ -62,6 +62,22 @@ check-routed-bad: tests/routed_break.tcl flow/check_routed.tcl
 	  grep "^FAIL  $$item" $$broken/check_routed.log || { echo "FAIL  $$fault not found by its item"; exit 1; }; \
 	done; echo "check-routed fails on each fault"
 
+# The routed layout without the layer setting of the nets into clock-gate
+# inputs must fail the clock trunk item. It is routed again from the clock
+# tree stage in a folder of its own.
+GATE_TRUNKS_BAD := $(BUILD)/broken_gate_trunks
+.PHONY: check-routed-gates-bad
+check-routed-gates-bad: $(BUILD)/cts.odb tests/route_layers_off.tcl flow/check_routed.tcl flow/clock_layers.py
+	@rm -rf $(GATE_TRUNKS_BAD) && mkdir -p $(GATE_TRUNKS_BAD)/logs $(GATE_TRUNKS_BAD)/reports && cp $(BUILD)/cts.odb $(GATE_TRUNKS_BAD)/
+	@for stage in route eco finish; do \
+	  RSS_BUILD=$(GATE_TRUNKS_BAD) RSS_ROUTE_LAYERS=tests/route_layers_off.tcl $(PNR) flow/$$stage.tcl > $(GATE_TRUNKS_BAD)/logs/$$stage.log 2>&1 \
+	    || { tail -5 $(GATE_TRUNKS_BAD)/logs/$$stage.log; exit 1; }; done
+	@RSS_BUILD=$(GATE_TRUNKS_BAD) $(PNR) flow/check_routed.tcl > $(GATE_TRUNKS_BAD)/logs/check_routed.log 2>&1; \
+	  grep '^clock trunks' $(GATE_TRUNKS_BAD)/logs/check_routed.log; \
+	  if python3 flow/clock_layers.py $(GATE_TRUNKS_BAD)/final.def $(GATE_TRUNKS_BAD)/clock_trunks.txt > $(GATE_TRUNKS_BAD)/layers.txt; then \
+	    echo "FAIL  the trunk check passes without the layer setting of the gates' nets"; exit 1; fi; \
+	  tail -1 $(GATE_TRUNKS_BAD)/layers.txt
+
 # DRC of the windows that sign-off's draws do not reach (the 'tool:' row of
 # signoff/pending; runs/drc_coverage.rst). The flow's ASAP7 deck runs on each listed
 # window; rules are judged as in the passing sign-off run whose markers list
@@ -91,7 +107,7 @@ place_inputs := $(BUILD)/scan.odb flow/place.tcl $(SDC) flow/grade.tcl
 stitch_inputs := $(BUILD)/place.odb flow/scan_stitch.tcl flow/scan_common.tcl
 dplace_inputs := $(BUILD)/stitch.odb flow/detail_place.tcl $(SDC) flow/grade.tcl
 cts_inputs := $(BUILD)/dplace.odb flow/cts.tcl $(SDC) flow/grade.tcl
-route_inputs := $(BUILD)/cts.odb flow/route.tcl $(SDC) flow/grade.tcl
+route_inputs := $(BUILD)/cts.odb flow/route.tcl $(SDC) flow/grade.tcl tools/route_layers.tcl
 eco_inputs := $(BUILD)/route.odb flow/eco.tcl
 final_inputs := $(BUILD)/eco.odb flow/finish.tcl
 

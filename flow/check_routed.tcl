@@ -117,7 +117,8 @@ verdict [expr {[llength $macro_arrivals] == 8 && [llength $outside] == 0}] [form
 
 # clock trunk nets
 # A clock net that reaches no register or macro clock pin lies above the leaf
-# level. Their names go to a file that the layer check reads with the DEF.
+# level, also one that reaches clock-gate inputs alone. Their names go to a
+# file that the layer check reads with the DEF.
 set trunk_file $build_dir/clock_trunks.txt
 set channel [open $trunk_file w]
 set trunk_count 0
@@ -130,7 +131,7 @@ foreach net [$block getNets] {
     if {[$iterm isInputSignal] || [$iterm getIoType] eq "INPUT"} {
       set master [[$iterm getInst] getMaster]
       set master_name [$master getName]
-      if {[$master isBlock] || [$master isSequential] || [string match ICG* $master_name]} {
+      if {[$master isBlock] || ([$master isSequential] && ![string match ICG* $master_name])} {
         set leaf 1
         break
       }

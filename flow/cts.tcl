@@ -12,11 +12,14 @@ set_wire_rc -signal -layer M3
 
 # core and fabric trees
 # The clock transition limit is 50 ps, so the tree aims below it at the
-# register pins and keeps skew to a tenth of the core period.
+# register pins and keeps skew to a tenth of the core period. A clock gate
+# can stand far from its registers, and with the gates' nets held to M6 and
+# M7 the routed subtrees then reached 51 ps at some buffer inputs, so no
+# tree wire spans more than 50 um.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_L \
   -sink_clustering_size 20 -sink_clustering_max_diameter 40 \
-  -max_slew 40 -max_skew 60
+  -max_slew 40 -max_skew 60 -distance_between_buffers 50
 set_propagated_clock [all_clocks]
 
 # port budgets after the tree
