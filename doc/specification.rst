@@ -531,10 +531,10 @@ The run ``workload_off`` takes the same traffic, from saturated neighbors,
 in rack 5 with uplink 3 out of service from before the window. Relay enqueue
 and dequeue keep the bound of one per cycle, since the relay drain stays
 above one by the derivation in `Uplinks out of service`_, and the latency
-keeps 12 cycles. The run also prints ``relay_drain_per_cycle``. The release
-1.1 testbench holds its local enqueue to 0.98, a bound that `Local enqueue
-with one uplink out of service`_ shows to be without basis. Release 1.1
-measured, in bench runs of seed 1 at 1.176 ns:
+keeps 12 cycles. The run also prints ``relay_drain_per_cycle``. The
+testbench of ``rss`` holds its local enqueue to 0.98, a bound that `Local
+enqueue with one uplink out of service`_ shows to be without basis. The RTL
+of commit ``a514955`` measured, in bench runs of seed 1 at 1.176 ns:
 
 .. list-table::
    :header-rows: 1
@@ -546,20 +546,20 @@ measured, in bench runs of seed 1 at 1.176 ns:
      - 1.000
      - 1.000
    * - ``relay_enqueue_per_cycle``
-     - 1.542
-     - 1.394
+     - 1.625
+     - 1.404
    * - ``dequeue_per_cycle``
-     - 2.173
-     - 2.010
+     - 2.434
+     - 2.243
    * - ``exchange_latency_cycles``
-     - 10
-     - 10
+     - 4
+     - 4
    * - ``delivery_per_cycle``
-     - 0.988
-     - 0.861
+     - 1.052
+     - 0.931
    * - ``relay_drain_per_cycle``
      - not printed
-     - 1.319
+     - 1.381
 
 Local enqueue with one uplink out of service
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -820,7 +820,7 @@ slice, for the grant engine and for the core registers.
 Derivative rss64
 ----------------
 
-``rss64`` is the function of release 1.1 with ``RACKS`` set to 64, so ``D``
+``rss64`` is the function of ``rss`` with ``RACKS`` set to 64, so ``D``
 is 8, and with ten entries instead of six in each local buffer of the
 enqueue crossbar. It is a hard macro of its own, synthesized and laid out
 anew for the same grade, clocks, modes (``func``, ``shift``), port budgets
@@ -874,8 +874,7 @@ Enqueue crossbar at 64 racks
 
 Each bank's local buffer in the enqueue crossbar (:doc:`units`, section
 Enqueue crossbar ``rss_enq_xbar``) holds ten entries in ``rss64``, and its
-count and full level are four bits wide. Releases 1.0 and 1.1 keep six
-entries.
+count and full level are four bits wide. ``rss`` keeps six entries.
 
 Six entries were too few at 64 racks. The whole sign-off of run ``r64b``, on
 the release 1.1 function at 64 racks, read a local enqueue of 0.988 per
@@ -901,8 +900,8 @@ eight lanes at either size: at 48 racks rows 6 and 7 are held at zero and
 removed by synthesis, and at 64 they carry grants. The occupancy and
 reservations of a row are chosen among the eight banks at either size, so
 no stage gains logic depth. The pipeline keeps its ten cycles, and the
-exchange latency without contention is at most ten cycles, as in ``rss``,
-against the goal of 12.
+exchange latency without contention keeps the bound of 12 cycles that
+`Pipeline and latency`_ derives for ``rss``.
 
 Uplinks out of service at 64 racks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -922,7 +921,7 @@ Testbench at 64 racks
 ~~~~~~~~~~~~~~~~~~~~~
 
 The testbench at 64 racks (``rss64/tb.patch``) holds every run of the
-release 1.1 testbench and differs from it as follows:
+testbench of ``rss`` and differs from it as follows:
 
 - The credit rounds of the ``reservation`` run take no more backlog
   in a slot than a 100-cycle slot can enqueue (``slot_period - 24``). At 64
@@ -1047,12 +1046,11 @@ again in the cycle in which it is accepted at ``up_tx``.
 
 Each run prints the local and relay occupancy at every slot. A run whose
 mean occupancy over the last eight slots of its window exceeds that over the
-first eight by more than 0.02 per cycle of the window fails, because its
-enqueue rates would then overstate the sustained rates by as much.
+first eight by more than 0.02 per cycle of the window (41.0 descriptors over
+32 slots) fails, because its enqueue rates would then overstate the
+sustained rates by as much.
 
-Occupancy at the slot boundary, seed 1:
-
-.. list-table::
+.. list-table:: Occupancy at the slot boundary, bench runs of commit a514955, seed 1 (``make rss64-sustained``)
    :header-rows: 1
 
    * - Slot
@@ -1067,57 +1065,59 @@ Occupancy at the slot boundary, seed 1:
      - 96
    * - ``workload``, local
      - 54
-     - 41
+     - 43
+     - 34
+     - 46
      - 33
-     - 44
-     - 36
-     - 32
+     - 35
      -
      -
      -
    * - ``workload``, relay
      - 0
-     - 283
-     - 318
-     - 288
-     - 281
-     - 296
+     - 289
+     - 307
+     - 293
+     - 324
+     - 287
      -
      -
      -
    * - ``workload_saturated``, local
      - 54
-     - 40
-     - 49
-     - 125
-     - 279
-     - 674
-     - 686
-     - 697
-     - 685
+     - 36
+     - 41
+     - 77
+     - 83
+     - 93
+     - 115
+     - 165
+     - 187
    * - ``workload_saturated``, relay
      - 0
-     - 340
-     - 613
-     - 809
-     - 853
-     - 880
-     - 868
-     - 870
-     - 874
+     - 373
+     - 643
+     - 771
+     - 812
+     - 824
+     - 843
+     - 831
+     - 821
 
-At the rated load both levels settle within eight slots. Over the window
-the local occupancy lies between 29 and 63 (mean 48.8) and the relay
-occupancy between 214 and 314 (mean 259.6). Saturated, the local queues fill
-until about slot 48. Over the window the local occupancy lies between 646
-and 771 (mean 730.3), around the 12 (``RACKS`` - 1) = 756 at which every
-destination is flagged, and the relay occupancy between 756 and 876 (mean
-783.5).
+In these runs both levels settle within eight slots at the rated load.
+Over the window the local occupancy lies between 33 and 50 (mean 43.2) and
+the relay occupancy between 222 and 324 (mean 269.5). Saturated, the relay
+occupancy levels off by slot 32 and lies between 710 and 844 over the window
+(mean 742.1). The local occupancy stays far below the 12 (``RACKS`` - 1) =
+756 at which every destination is flagged. Over the window it lies between
+103 and 298 (mean 199.9) and rises and falls with a period of eight slots,
+and in seed 1 it ends the window higher than it starts (`Saturated
+traffic`_).
 
 Rated load
 ^^^^^^^^^^
 
-.. list-table:: ``workload``, RTL at 1.176 ns, window of slots 17 to 48
+.. list-table:: ``workload``, bench runs of commit a514955 at 1.176 ns, window of slots 17 to 48 (``make rss64-sustained``, ``make rss64-seeds``)
    :header-rows: 1
 
    * - FIGURE
@@ -1127,24 +1127,26 @@ Rated load
      - 1.000
      - 1.000, 1.000, 1.000
    * - ``relay_enqueue_per_cycle``
-     - 1.126
-     - 1.077 (89), 1.130, 1.189
+     - 1.154
+     - 1.074 (32), 1.126, 1.188
    * - ``dequeue_per_cycle``
-     - 2.137
-     - 2.089 (56), 2.127, 2.192
+     - 2.164
+     - 2.057 (32), 2.129, 2.188
    * - ``exchange_latency_cycles``
-     - 10
-     - 10 in every seed
+     - 4
+     - 4 in every seed
    * - ``delivery_per_cycle``
-     - 1.100
-     - 1.082 (61), 1.094, 1.101
+     - 1.104
+     - 1.100 (12), 1.103, 1.106
 
 Every seed passes, so ``rss64`` sustains one descriptor per cycle on each of
-the three paths at the rated load in steady state, and its RTL stays as
-frozen. The same spread for ``workload_off`` reads a local enqueue of 1.000
-in every seed (relay 1.419 to 1.524, dequeue 1.860 to 2.003), and for
-``workload_window`` 99 of 100 seeds read 1.000 and seed 88 reads 0.988
-(`Enqueue crossbar at 64 racks`_), a listed weakness of that run.
+the three paths at the rated load in steady state. In the same bench runs of
+seeds 1 to 100 (``make rss64-seeds``), ``workload_off`` reads a local
+enqueue of 1.000 in every seed (relay 1.434 to 1.536, dequeue 2.038 to
+2.199), and so does ``workload_window`` (relay 1.446 to 1.651, dequeue 2.013
+to 2.220). Both read an exchange latency of 4 cycles in every seed. Seed 50
+stalls local enqueue in both runs, for three cycles of ``workload_off`` and
+five of ``workload_window``, and still reads 1.000 over the window.
 
 Saturated traffic
 ^^^^^^^^^^^^^^^^^
@@ -1159,15 +1161,13 @@ depths, the dequeue order and the bank port:
    of that neighbor, then granted indirect words.
 3. In a 64-cycle slot an uplink spends eight cycles on offer words, eight
    on accept words, at most 11 on link-credit words (one for each delivery
-   received, at one in seven cycles, and one at the start) and nine at the
-   slot boundary. The nine are the cycle of ``slot_start`` and the wait for
-   the offer bus: the slice misses bank 0 of the bus in the first cycle of
-   the slot and meets it again eight cycles later, so the first offer word
-   leaves at ``P+12`` (`Slot timing`_ allows ``P+4``). That leaves 28 cycles
-   for descriptors.
+   received, at one in seven cycles, and one at the start) and one at the
+   slot boundary, the cycle of ``slot_start``. The transmit port takes the
+   offer word of bank 0 in ``P+3``, so the first offer word leaves in
+   ``P+4`` (`Slot timing`_). That leaves 36 cycles for descriptors.
 4. A local queue receives 64 D / (RACKS - 1) = 8.1 descriptors between two
    meetings on average, so a full relay queue and the local queue need
-   about 24 cycles at a meeting, within the 28.
+   about 24 cycles at a meeting, within the 36.
 5. The neighbor's bank serves those 24 reads and at most 16 relay and 8
    local writes in a slot, 48 accesses in the 59 cycles that the boundary
    leaves for reads.
@@ -1181,7 +1181,7 @@ The run holds local enqueue to at least 1.0, relay enqueue to the drain
 capacity less 0.07 (1.899) and dequeue to the capacity plus 0.93 (2.899).
 The 0.07 allows for the swing of the relay occupancy over the window.
 
-.. list-table:: ``workload_saturated``, RTL at 1.176 ns, window of slots 65 to 96
+.. list-table:: ``workload_saturated``, bench runs of commit a514955 at 1.176 ns, window of slots 65 to 96 (``make rss64-sustained``, ``make rss64-seeds``)
    :header-rows: 1
 
    * - FIGURE
@@ -1190,107 +1190,125 @@ The 0.07 allows for the swing of the relay occupancy over the window.
      - Seeds 1 to 100, lowest (seed), median, highest
    * - ``saturated_local_enqueue_per_cycle``
      - 1.0
-     - 0.654
-     - 0.616 (57), 0.644, 0.687
+     - 1.000
+     - 1.000, 1.000, 1.000
    * - ``saturated_relay_enqueue_per_cycle``
      - 1.899
-     - 1.670
-     - 1.650 (31), 1.676, 1.698
+     - 1.727
+     - 1.690 (50), 1.721, 1.751
    * - ``saturated_dequeue_per_cycle``
      - 2.899
-     - 2.322
-     - 2.287 (57), 2.319, 2.359
+     - 2.702
+     - 2.657 (19), 2.713, 2.762
+   * - ``saturated_exchange_latency_cycles``
+     -
+     - 4
+     - 4 in every seed
+   * - ``saturated_delivery_per_cycle``
+     -
+     - 1.054
+     - 1.034 (15), 1.048, 1.063
+   * - ``saturated_local_occupancy``
+     -
+     - 199.9
+     - 140.3 (3), 198.7, 281.2
 
-Every seed misses all three bounds. The miss is listed in
-``signoff/pending`` as ``rss64_saturated``.
+Local enqueue meets its bound in every seed. Every seed misses the relay
+bound, by 0.148 to 0.209 per cycle (0.172 in seed 1), and the dequeue bound,
+by 0.137 to 0.242 (0.197 in seed 1). In 17 seeds the local occupancy also
+grows by more than the 41.0 of the occupancy check, by 56.9 in seed 1 and at
+most 86.6 (seed 100). Over the 100 seeds the change of the local level
+runs from a fall of 79.9 (seed 12) to a rise of 86.6, with a median rise of
+2.9. The miss is listed in ``signoff/pending`` as ``rss64_saturated``.
 
 The derivation leaves out the link credits of delivery-class words, and
 they cause the miss. A relay word for the neighbor and a direct word are
 both of the delivery class at the neighbor, and such a word waits at the
 head of the transmit buffer until a link credit is there. The counts below
 come from ``make rss64-sustained``, which runs seed 1 of ``workload`` and
-``workload_saturated`` with ``tests/rss64_port_usage.sv``. They are cycles
-per uplink and slot over each window, averaged over the eight uplinks, with
-the range over the uplinks.
+``workload_saturated`` with ``tests/rss64_port_usage.sv``, in bench runs of
+commit a514955. They are cycles per uplink and slot over each window,
+averaged over the eight uplinks, with the range over the uplinks.
 
-.. list-table:: Transmit ports, cycles per uplink and slot
+.. list-table:: Transmit ports, cycles per uplink and slot, bench runs of commit a514955, seed 1 (``make rss64-sustained``)
    :header-rows: 1
 
    * - Count
      - ``workload``, slots 17 to 48
      - ``workload_saturated``, slots 65 to 96
    * - offer, accept and link-credit words
-     - 7.88, 7.88, 8.83
-     - 7.88, 7.88, 8.03
+     - 7.88, 7.88, 9.80
+     - 7.88, 7.88, 8.88
    * - relay words
-     - 9.09
-     - 13.34 (11.91 to 14.00)
+     - 9.31
+     - 13.90 (13.62 to 14.00)
    * - direct words
-     - 1.64
-     - 4.69 (3.31 to 8.12)
+     - 1.59
+     - 3.03 (2.12 to 3.62)
    * - indirect words
-     - 6.36
-     - 0.53 (0.12 to 1.12)
+     - 6.40
+     - 4.69 (2.72 to 7.56)
+   * - idle, cycle of ``slot_start`` or self uplink
+     - 1.98
+     - 1.98
    * - idle, delivery-class word waits for a link credit
-     - 1.43
-     - 10.52 (5.16 to 15.34)
+     - 1.84
+     - 12.30 (6.97 to 17.09)
    * - idle, transmit buffer empty
-     - 11.03
-     - 1.28
-   * - idle, waiting for the offer bus at the slot start
-     - 6.89
-     - 6.89
+     - 17.31
+     - 3.47
    * - dequeue read refused, transmit buffer without room
-     - 16.96
-     - 29.59 (23.06 to 34.00)
+     - 11.49
+     - 21.43 (15.47 to 27.09)
+   * - neighbor's descriptor held at ``up_rx``
+     - 1.58
+     - 3.93 (1.62 to 7.12)
    * - neighbor's link-credit word held at ``up_rx``
-     - 0.92
-     - 6.30 (0.00 to 11.34)
+     - 0.73
+     - 7.23 (1.97 to 10.97)
    * - mean occupancy at the slot start, local and relay
-     - 47.1, 259.3
-     - 724.2, 782.1
+     - 42.9, 269.3
+     - 193.8, 744.1
+
+At the slot boundary an uplink is idle only in the cycle of ``slot_start``.
+Uplink 1 is the self uplink in one slot of eight, which raises the mean of
+that row from 1.00 to 1.98.
 
 Under saturated relay traffic the receive port of an uplink holds a relay
 word while the uplink's four-entry relay buffer toward the enqueue crossbar
 is full, and the neighbor's next word, often its link-credit word, waits
-behind it at ``up_rx``. The delivery-class word at the head of the
-transmit buffer then waits for that credit, the buffer fills, and the
-dequeue network gives the uplink no read. Relay words come first, so the
-relay queues still send 13.3 of their 16 entries a meeting, and the local
-queues get 4.7 direct and 0.5 indirect words per uplink and slot, about 0.65
-local descriptors per cycle. The waits grow from uplink 0 to uplink 7. At
-the rated load the same waits take 1.4 and 0.9 cycles a slot, and the ports
-stand idle for want of work 11 cycles a slot.
+behind it at ``up_rx``. The delivery-class word at the head of the transmit
+buffer then waits for that credit, the buffer fills, and the dequeue network
+gives the uplink no read. The waits grow from uplink 0 to uplink 7. Relay
+words come first, so the relay queues send 13.9 of their 16 entries a
+meeting, short of the 16 that the relay bound assumes. The local queues get
+3.03 direct and 4.69 indirect words per uplink and slot, 0.965 local
+descriptors per cycle against the 1.000 enqueued, so the local occupancy of
+seed 1 grows through the window. At the rated load the same waits take 1.84
+and 0.73 cycles a slot, and the ports stand idle for want of work 17.31
+cycles a slot.
 
 Saturated relay traffic is beyond the rated load, and the order of relay,
 direct and indirect words is the requirement's. A design that met the
 saturated bounds would have to let indirect words pass a delivery-class word
 that waits for a credit, or keep credit words from waiting behind relay
 words at the receive port. Both change the uplink slice and the dequeue
-network under the RTL freeze of ``rss64``, and the rated load needs neither,
-so the miss stays listed with its cause.
+network, and the rated load needs neither, so the miss stays listed with its
+cause.
 
-Each uplink also stands idle for about eight cycles after each slot start,
-because its slice misses bank 0 of the offer bus in the first cycle of the
-slot and waits for the bus to come round (6.89 cycles of offer wait and one
-of the boundary per slot in both runs). That is an eighth of a 64-cycle slot
-that the rated load does not need, and a weakness of the uplink slice of
-every release, which the RTL freeze keeps.
-
-Two further limits come from reasoning and are not measured. The bench's
+One further limit comes from reasoning and is not measured. The bench's
 neighbors return link credits without delay. A fabric link with a latency
 of ``L`` cycles each way lets an uplink send at most four delivery-class
 words per round trip of about ``2L + 5`` cycles, so that at ``L`` = 8 an
-uplink could send about 12 a 64-cycle slot, close to the 10.7 relay and
-direct words per slot that the rated load needs. The 16-slot window of
-``workload_window`` shows the crossbar stalls of `Enqueue crossbar at 64
-racks`_ once in 100 seeds.
+uplink could send about 12 a 64-cycle slot, close to the 10.9 relay and
+direct words per slot that the rated load needs.
 
-At 48 racks, on a copy of the release 1.1 sources whose testbench takes
-the same three runs (``tests/cases/release11_sustained.patch``, ``make
-sustain48-sustained`` and ``make sustain48-seeds``):
+At 48 racks the same runs use a copy of ``rtl/`` and ``tb/`` with
+``tests/cases/sustained48.patch`` applied to the testbench (``make
+sustain48-sustained`` and ``make sustain48-seeds``). The saturated bounds
+are 1.0, 1.888 and 2.888.
 
-.. list-table::
+.. list-table:: 48 racks, bench runs of commit a514955 at 1.176 ns (``make sustain48-sustained``, ``make sustain48-seeds``)
    :header-rows: 1
 
    * - FIGURE
@@ -1298,29 +1316,50 @@ sustain48-sustained`` and ``make sustain48-seeds``):
      - Seeds 1 to 100, lowest (seed), median, highest
    * - ``local_enqueue_per_cycle``
      - 1.000
-     - 0.994 (43), 1.000, 1.000; 19 seeds below 1.0
+     - 0.996 (14), 1.000, 1.000
    * - ``relay_enqueue_per_cycle``
-     - 1.129
-     - 1.067 (9), 1.116, 1.160
+     - 1.122
+     - 1.070 (52), 1.117, 1.168
    * - ``dequeue_per_cycle``
-     - 2.144
-     - 2.080 (87), 2.126, 2.176
+     - 2.125
+     - 2.083 (52), 2.125, 2.169
+   * - ``exchange_latency_cycles``
+     - 4
+     - 4 in every seed
+   * - ``delivery_per_cycle``
+     - 1.097
+     - 1.092 (12), 1.096, 1.100
    * - ``saturated_local_enqueue_per_cycle``
-     - 0.810
-     - 0.754 (68), 0.787, 0.839
+     - 0.998
+     - 0.992 (9), 1.000, 1.000
    * - ``saturated_relay_enqueue_per_cycle``
-     - 1.610
-     - 1.585 (35), 1.616, 1.635
+     - 1.680
+     - 1.632 (20), 1.663, 1.684
    * - ``saturated_dequeue_per_cycle``
-     - 2.378
-     - 2.332 (2), 2.374, 2.430
+     - 2.664
+     - 2.608 (20), 2.650, 2.681
+   * - ``saturated_exchange_latency_cycles``
+     - 4
+     - 4 in every seed
 
-At the rated load 19 of 100 seeds of the release 1.1 function stall the
-local enqueue for one to twelve cycles in the window, through the six-entry
-local buffers of its enqueue crossbar (`Local enqueue with one uplink out
-of service`_). Three of them read 1.000 when rounded. The saturated run
-misses its bounds as at 64 racks. Both are weaknesses of releases 1.0 and
-1.1, whose testbenches and layouts are unchanged.
+At the rated load 24 of 100 seeds read a local enqueue below 1.0 and fail,
+six of them at 1.000 when rounded. They stall local enqueue for one to ten
+cycles of the run. Each stalled cycle in the window follows one in which the
+local stream waits on ``loc_ready`` of the enqueue crossbar, which is low
+while any one of its six-entry local buffers is full, and none follows a
+full queue count (`Local enqueue with one uplink out of service`_). With the
+ten-entry buffers of ``rss64`` no seed of ``workload`` stalls at 64 racks
+(`Enqueue crossbar at 64 racks`_).
+
+Saturated, every seed misses the relay bound, by 0.204 to 0.256 per cycle
+(0.208 in seed 1), and the dequeue bound, by 0.207 to 0.280 (0.224 in seed
+1). Local enqueue misses its bound of 1.0 in 36 seeds, eight of them at
+1.000 when rounded, and in seeds 1 and 9 its stalls are those of the
+crossbar's local buffers. In seeds 13 and 69 the local occupancy grows by
+more than 41.0. The transmit ports of seed 1 show the cause found at 64
+racks, with 11.20 cycles per uplink and slot of credit wait (6.56 to
+15.03), 6.67 of link-credit words held at ``up_rx`` and 19.96 of dequeue
+reads refused for want of room.
 
 Size of rss64
 ~~~~~~~~~~~~~
@@ -1429,32 +1468,31 @@ routed the frozen RTL at this outline at 55.8%.
      - 56.6% (``rss8``)
      - 55.8% (``r64d``)
 
-Sources and build of the three levels
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Sources and build of the levels
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The three levels are built from one checkout. Release 1.0 is built from
-``rtl/`` and ``tb/``. Release 1.1 applies ``eco/rtl.patch`` and
-``eco/tb.patch`` to a copy of these in ``build/eco/src`` and is made as an
-ECO on the routed database of release 1.0. ``rss64`` applies
-``rss64/rtl.patch`` (top module renamed ``rss64``, ``RACKS`` = 64, ten-entry
-local buffers in ``rtl/rss_enq_xbar.v``), ``rss64/tb.patch`` (testbench at
-64 racks) and ``rss64/sim.patch`` (scan and reset benches) to a copy of the
-release 1.1 sources and of those benches in ``build/rss64/src``. Only the
-top module and the enqueue crossbar differ from release 1.1, and every other
-unit is the same file. Its synthesis and layout run the same flow scripts in
-``build/rss64``, with the level's settings (level name, routed cell area,
-utilization, aspect and bank row height) in ``rss64/settings.tcl`` where
-those of ``rss`` are in ``flow/rss_settings.tcl``. The settings hold the
-routed cell area of ``r64c`` rounded to 31,200 um2, which gives the same
-outline. Its locked limits are those of ``rss`` with two differences: the
-planned size of 293,000 cells (`Size of rss64`_) and the outline, held as a
-goal of a die area of at most 63,697 um2.
+Both levels are built from one checkout. ``rss`` is built from ``rtl/`` and
+``tb/``, which hold the release 1.1 function with the repairs of release
+1.2. ``rss64`` applies ``rss64/rtl.patch`` (top module renamed ``rss64``,
+``RACKS`` = 64, ten-entry local buffers in ``rtl/rss_enq_xbar.v``),
+``rss64/tb.patch`` (testbench at 64 racks) and ``rss64/sim.patch`` (scan and
+reset benches) to a copy of these sources and benches in
+``build/rss64/src``. Only the top module and the enqueue crossbar differ
+from ``rss``, and every other unit is the same file. Its synthesis and
+layout run the same flow scripts in ``build/rss64``, with the level's
+settings (level name, routed cell area, utilization, aspect and bank row
+height) in ``rss64/settings.tcl`` where those of ``rss`` are in
+``flow/rss_settings.tcl``. The settings hold the routed cell area of
+``r64c`` rounded to 31,200 um2, which gives the same outline. Its locked
+limits are those of ``rss`` with two differences: the planned size of
+293,000 cells (`Size of rss64`_) and the outline, held as a goal of a die
+area of at most 63,697 um2.
 
-Nothing that releases 1.0 and 1.1 are built from changes, so their
-synthesized netlists and DEF files keep their released hashes.
-``make signoff`` compares them with ``signoff/released.sha256`` before any
-sign-off, and then signs off both releases and ``rss64`` in turn.
+Releases 1.0 and 1.1 are built at their own commits (``cd43365`` and
+``56a2ff4``), where release 1.1 is the change of ``eco/`` made as an ECO on
+the routed database of release 1.0. ``eco/`` stays in the tree for that
+reason and is not part of the build.
 
 ``rss64`` carries no spare cells, as ``rss`` carries none. A later change
-is made as release 1.1's was, with the new cells placed in spans of fill and
-decap on the routed database.
+can be made as release 1.1's was, with the new cells placed in spans of fill
+and decap on the routed database.

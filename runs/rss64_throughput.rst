@@ -1,132 +1,155 @@
 rss64 throughput in steady state
 ================================
 
-The throughput goal of ``rss64`` had been read over 16 slots of saturated
-traffic, which end while the local queues still fill. This record measures
-it in steady state, at the rated load and saturated, finds why local
-dequeue stays below one per cycle under saturated traffic, and checks that
-the testbench's traffic no longer depends on the simulator. The RTL is the
-frozen RTL of commit ``10859bb``; only the testbench changed. Every figure
-below comes from the project's simulator at 1.176 ns on the commit that
-adds this record, with the make targets named.
+The sustained runs were measured again on commit ``a514955``, whose RTL
+repairs the slot exchange (commit ``fdbbd5e``). The uplink transmit port now
+takes a word in ``P+3``, so the first offer word of a slot leaves in ``P+4``
+where it left in ``P+12``, and each uplink gains the 6.89 cycles a slot that
+it spent waiting for the offer bus. Every figure below comes from the
+project's simulator at 1.176 ns on that commit, seed 1 unless stated, with
+the make target named. The bounds of the saturated run and their derivation are
+unchanged, except that the port time of a slot now counts one cycle at the
+boundary and leaves 36 cycles for descriptors (specification, section
+Sustained throughput at 64 racks).
 
-Before
-------
+Cause
+-----
 
-In an instrumented 64-slot run of the old ``workload`` (seed 1), once the
-local queues had filled, local enqueue read 0.71 per cycle at 64 racks with
-six-entry crossbar buffers and 0.79 at 48. With the ten-entry buffers of
-``rss64`` the same saturated traffic, measured over slots 65 to 96, reads
-0.654.
+With the offer bus wait gone the uplinks send more local words. Saturated,
+they now take 3.03 direct and 4.69 indirect words per uplink and slot, where
+they took 4.69 and 0.53, and local enqueue keeps the offered 1.000 per cycle
+in every seed at 64 racks. Relay enqueue and dequeue still miss their
+bounds. The delivery-class word at the head of a transmit buffer waits for a
+link credit 12.30 cycles per uplink and slot, because the neighbor's
+link-credit word waits at ``up_rx`` behind a relay word that the uplink's
+full relay buffer cannot take. The relay queues then send 13.90 of their 16
+entries a meeting. The local queues of seed 1 get 0.965 descriptors per
+cycle against the 1.000 enqueued, and in 17 of 100 seeds the local
+occupancy grows by more than the 41.0 that the occupancy check allows.
 
-Runs
-----
-
-``workload`` now runs at the rated load: the eight neighbors together offer
-75 descriptors a slot on average, one at a time, so relay enqueue can reach
-1.17 per cycle without every neighbor saturated. It measures 32 slots after
-16, fails when the occupancy still grows, and prints the figures that the
-goals read. The saturated traffic stays as ``workload_window`` (16 slots
-after 8, figures ``window16_*``) and ``workload_saturated`` (32 slots after
-64, figures ``saturated_*``, bounds derived in the specification before it
-ran). ``workload_off`` holds local enqueue to 1.0.
-
-.. list-table:: Seed 1 and seeds 1 to 100 (``make rss64-sustained``, ``make rss64-seeds``)
-   :header-rows: 1
-
-   * - Run
-     - Local, relay, dequeue per cycle, seed 1
-     - Seeds 1 to 100
-   * - ``workload``
-     - 1.000, 1.126, 2.137
-     - 100 pass; local 1.000 in each, relay 1.077 to 1.189
-   * - ``workload_off``
-     - 1.000, 1.468, 1.976
-     - 100 pass; local 1.000 in each
-   * - ``workload_window``
-     - 1.000, 1.524, 1.983
-     - 99 pass; seed 88 reads local 0.988
-   * - ``workload_saturated`` (bounds 1.0, 1.899, 2.899)
-     - 0.654, 1.670, 2.322
-     - 100 fail; local 0.616 to 0.687
-
-At the rated load the occupancy settles within eight slots (local 29 to
-63, relay 214 to 314 over the window) and ``rss64`` sustains one per cycle
-on all three paths in every seed, so its RTL stays frozen and its layout
-is unchanged.
-
-Cause of the saturated miss
----------------------------
-
-``tests/rss64_port_usage.sv`` counts what each transmit port does in each
-cycle. Means per uplink and slot, seed 1:
+``make rss64-sustained`` fails, as it must while the saturated run misses:
 
 ::
 
-                       workload   workload_saturated
-  relay words              9.09     13.34
-  direct words             1.64      4.69
-  indirect words           6.36      0.53
-  credit wait              1.43     10.52   (5.16 on uplink 0 to 15.34 on uplink 7)
-  buffer empty            11.03      1.28
-  read refused, no room   16.96     29.59
-  credit word held at rx   0.92      6.30   (0.00 to 11.34)
+  FIGURE saturated_local_enqueue_per_cycle 1.000
+  FIGURE saturated_relay_enqueue_per_cycle 1.727
+  FIGURE saturated_dequeue_per_cycle 2.702
+  FIGURE saturated_exchange_latency_cycles 4
+  ERROR cycle 6212: workload_saturated: local occupancy grows by 56.9 over the window, limit 41.0
+  ERROR cycle 6212: saturated relay enqueue 1.727 per cycle, bound 1.899
+  ERROR cycle 6212: saturated dequeue 2.702 per cycle, bound 2.899
+  BENCH FAIL 3 errors
+  cycles per uplink and slot, slots 65 to 96
+                     up0     up1     up2     up3     up4     up5     up6     up7    mean
+  relay            13.62   13.97   14.00   14.00   13.97   14.00   13.84   13.78   13.90
+  offer wait        0.00    0.00    0.00    0.00    0.00    0.00    0.00    0.00    0.00
+  credit wait       6.97    8.25   10.81   11.34   13.38   14.25   16.28   17.09   12.30
+  no room          15.47   15.84   19.84   20.59   22.75   23.62   26.19   27.09   21.43
+  credit held       1.97    3.97    6.78    7.03    8.94    8.66    9.50   10.97    7.23
 
-Under saturated relay traffic a relay word waits in the receive port while
-the uplink's relay buffer toward the crossbar is full, and the neighbor's
-link-credit word waits behind it. The delivery-class word at the head of
-the transmit buffer, a relay word for the neighbor or a direct word, waits
-for that credit, the buffer fills and the uplink gets no dequeue read.
-Relay goes first, so the local queues get about 0.65 descriptors a cycle.
-The derived bounds leave link credits out, which is where the design falls
-short of them. Saturated relay is beyond the rated load and the order of
-relay, direct and indirect words is the requirement's, so the RTL is not
-changed, and the miss stands in ``signoff/pending`` as ``rss64_saturated``.
+``make rss64-seeds SIM_JOBS=4`` passes every seed of ``workload``,
+``workload_off`` and ``workload_window`` and fails every seed of
+``workload_saturated``:
 
-Random state
-------------
+::
 
-The fabric model and the buffer manager now draw from states of their own.
-``make rss64-traces`` then gave equal port traces, byte for byte, for the
-RTL in the project's simulator, the RTL in Verilator and the RTL flattened
-by Yosys in Verilator, in ``workload`` (3,858 cycles), ``workload_window``
-(2,321) and ``workload_off`` (2,349). ``make rss64-traces-bad``, comparing
-seeds 1 and 2, fails as it must. The flattened RTL was not run in the
-project's simulator, which reads unknown descriptor values from it from
-cycle 64 on.
+  workload: 100 seeds, 0 failing
+  workload_off: 100 seeds, 0 failing
+  workload_window: 100 seeds, 0 failing
+  workload_saturated: 100 seeds, 100 failing
+    saturated_relay_enqueue_per_cycle        lowest     1.690 (seed 50), median     1.721, highest     1.751, below 1.0: 0
 
-At 48 racks
------------
+At 48 racks (``make sustain48-seeds SIM_JOBS=4``, a copy of ``rtl/`` and
+``tb/`` with ``tests/cases/sustained48.patch``) 24 seeds of the rated-load
+``workload`` fail on local enqueue (lowest 0.996, seed 14). A monitor top
+beside the testbench, run again on those 24 seeds and kept outside the
+project, found every stalled cycle in the window behind ``loc_ready`` of the
+enqueue crossbar, whose six-entry local buffers ``rss`` keeps, one to nine
+cycles a seed. The same monitor found the stalls of saturated local enqueue
+at 48 racks in seeds 1 and 9 (4 and 16 cycles) in the same place.
 
-The same runs on a copy of the release 1.1 sources (``make
-sustain48-seeds``): at the rated load 19 of 100 seeds stall local enqueue
-for one to twelve cycles (lowest 0.994), through the six-entry crossbar
-buffers; saturated, local 0.754 to 0.839, relay 1.585 to 1.635, dequeue
-2.332 to 2.430 against bounds of 1.0, 1.888 and 2.888. Both are recorded as
-weaknesses of releases 1.0 and 1.1.
+Before and after
+----------------
 
-Not run or not checked
-----------------------
+The figures before are those that the specification and this record held
+for the RTL before ``fdbbd5e``. They were not measured again.
 
-- The saturated run's bounds leave out link credits and receive
-  back-pressure, and no bound that includes them was derived.
-- Each uplink stands idle for about eight cycles after each slot start,
-  waiting for bank 0 of the offer bus (first offer word at ``P+12``), an
-  eighth of a 64-cycle slot. Found here, not changed.
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - RTL before ``fdbbd5e``
+     - RTL of ``a514955``
+   * - ``workload``, local, relay, dequeue per cycle
+     - 1.000, 1.126, 2.137
+     - 1.000, 1.154, 2.164
+   * - ``workload``, exchange latency, delivery per cycle
+     - 10, 1.100
+     - 4, 1.104
+   * - ``workload``, seeds 1 to 100
+     - 100 pass, relay 1.077 to 1.189, dequeue 2.089 to 2.192
+     - 100 pass, relay 1.074 to 1.188, dequeue 2.057 to 2.188
+   * - ``workload_off``, seeds 1 to 100
+     - 100 pass, local 1.000, relay 1.419 to 1.524, dequeue 1.860 to 2.003
+     - 100 pass, local 1.000, relay 1.434 to 1.536, dequeue 2.038 to 2.199
+   * - ``workload_window``, seeds 1 to 100
+     - 99 pass, seed 88 reads local 0.988
+     - 100 pass, local 1.000
+   * - ``workload_saturated``, local, relay, dequeue (bounds 1.0, 1.899,
+       2.899)
+     - 0.654, 1.670, 2.322
+     - 1.000, 1.727, 2.702
+   * - ``workload_saturated``, seeds 1 to 100
+     - 100 fail, local 0.616 to 0.687, relay 1.650 to 1.698, dequeue 2.287
+       to 2.359
+     - 100 fail, local 1.000, relay 1.690 to 1.751, dequeue 2.657 to
+       2.762, 17 on occupancy growth
+   * - saturated, mean local and relay occupancy over the window
+     - 730.3, 783.5
+     - 199.9, 742.1
+   * - saturated, offer bus wait, credit wait, read refused for no room
+     - 6.89, 10.52, 29.59
+     - 0.00, 12.30, 21.43
+   * - saturated, relay, direct, indirect words
+     - 13.34, 4.69, 0.53
+     - 13.90, 3.03, 4.69
+   * - 48 racks, ``workload``, seeds below local 1.0
+     - 19 (lowest 0.994)
+     - 24 (lowest 0.996)
+   * - 48 racks, saturated, local, relay, dequeue (bounds 1.0, 1.888, 2.888)
+     - 0.810, 1.610, 2.378
+     - 0.998, 1.680, 2.664
+   * - 48 racks, saturated, seeds 1 to 100
+     - local 0.754 to 0.839, relay 1.585 to 1.635, dequeue 2.332 to 2.430
+     - local 0.992 to 1.000 (36 fail), relay 1.632 to 1.684, dequeue 2.608
+       to 2.681
+
+Failed or not checked
+---------------------
+
+- ``make rss64-sustained`` and ``make sustain48-sustained`` fail on the
+  saturated run, as listed. At 48 racks seed 1 also misses the local bound
+  (0.998), and ``make sustain48-seeds`` fails 24 seeds of the rated-load
+  ``workload``. Neither seeds target returns a failure for failing seeds,
+  so their verdicts were read from the printed spread.
+- The figures before were not measured again on this machine.
+- The cause of the 48-rack stalls rests on a monitor that the project does
+  not hold, run on 24 rated-load seeds and 2 saturated seeds.
+- The port traces (``make rss64-traces``) and netlist simulations were not
+  run on ``a514955``, and the layout of ``r64d`` and its sign-off below are
+  of the RTL before ``fdbbd5e``.
 - A fabric link latency was not modelled. With ``L`` cycles each way the
   four link credits allow at most four delivery-class words per round trip
   of about ``2L + 5`` cycles, about 12 a slot at ``L`` = 8, close to the
-  10.7 relay and direct words a slot that the rated load needs. This comes
+  10.9 relay and direct words a slot that the rated load needs. This comes
   from reasoning only.
-- Netlist simulations of the new runs come from sign-off's gatesim check
-  of the final sign-off, not from this record.
 
 Whole sign-off of the final layout
 ----------------------------------
 
 Run ``r64e`` is ``signoff run signoff/rss64.toml --record -j 4`` on the
-layout of ``r64d`` (same DEF, ``fd209235469f3ac9``) with this testbench,
-73 minutes, machine memory in use at most 33.5 GB of 47:
+layout of ``r64d`` (same DEF, ``fd209235469f3ac9``) with the testbench of
+commit ``745c84f``, 73 minutes, machine memory in use at most 33.5 GB of 47:
 
 ::
 
