@@ -4,6 +4,6 @@
 PNR_THREADS ?= 8
 PNR = laypnr -threads $(PNR_THREADS) -no_splash -exit
 
-# Nets from the clock tree into clock-gate inputs alone take the grade's
+# Clock trunk nets, those into clock-gate inputs among them, take the grade's
 # clock layers by the router's own per-net setting, which route.tcl reads.
 export RSS_ROUTE_LAYERS := tools/route_layers.tcl
