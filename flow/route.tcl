@@ -5,7 +5,7 @@ read_timing
 set_propagated_clock [all_clocks]
 set_dont_use $dont_use_cells
 set_routing_layers -signal M2-M7 -clock $grade_clock_bottom_layer-$grade_clock_top_layer
-# the router's own layer setting for nets into clock-gate inputs
+# the router's own layer setting for every clock trunk net
 source $::env(RSS_ROUTE_LAYERS)
 
 # global route
