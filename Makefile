@@ -32,14 +32,19 @@ model:
 SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?=
 R64_SIGNOFF_FLAGS ?=
-signoff: $(BUILD)/final.gds views
+signoff:
+	@status=0; \
+	  $(MAKE) --no-print-directory signoff-rss || status=1; \
+	  $(MAKE) --no-print-directory rss64-signoff SIGNOFF_FLAGS="$(R64_SIGNOFF_FLAGS)" || status=1; \
+	  exit $$status
+
+signoff-rss: $(BUILD)/final.gds views
 	@status=0; \
 	  signoff run signoff/rss.toml --out build/signoff/rss -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	  $(MAKE) check || status=1; \
 	  $(MAKE) check-routed || status=1; \
 	  $(MAKE) scan-shift || status=1; \
 	  $(MAKE) reset-x || status=1; \
-	  $(MAKE) drc-rest || status=1; \
-	  $(MAKE) --no-print-directory rss64-signoff SIGNOFF_FLAGS="$(R64_SIGNOFF_FLAGS)" || status=1; \
 	  exit $$status
 
 .PHONY: check-routed
@@ -78,10 +83,11 @@ check-routed-gates-bad: $(BUILD)/cts.odb tests/route_layers_off.tcl flow/check_r
 	    echo "FAIL  the trunk check passes without the layer setting of the gates' nets"; exit 1; fi; \
 	  tail -1 $(GATE_TRUNKS_BAD)/layers.txt
 
-# DRC of the windows that sign-off's draws do not reach (the 'tool:' row of
-# signoff/pending; runs/drc_coverage.rst). The flow's ASAP7 deck runs on each listed
-# window; rules are judged as in the passing sign-off run whose markers list
-# DRC_JUDGED is. drc-rest-bad plants a 10 nm wide M2 bar, which must fail.
+# DRC of listed windows of a GDS, for windows that sign-off's draws did not
+# reach (runs/drc_coverage.rst, for the release 1.0 GDS). The flow's ASAP7
+# deck runs on each listed window; rules are judged as in the passing sign-off
+# run whose markers list DRC_JUDGED is. drc-rest-bad plants a 10 nm wide M2
+# bar, which must fail.
 DRC_LEFT ?= runs/drc_windows_unreached.txt
 DRC_JUDGED ?= build/signoff/rss/drc/violations.txt
 .PHONY: drc-rest drc-rest-bad
@@ -94,7 +100,7 @@ drc-rest-bad: $(BUILD)/final.gds flow/drc_window_deck.py flow/drc_windows.py $(D
 	  grep -q '^  judged: M2.W.1 1$$' $(BUILD)/checks/drc_rest_bad.log || { tail -5 $(BUILD)/checks/drc_rest_bad.log; exit 1; }; \
 	  echo "drc-rest fails on the planted M2 bar (M2.W.1)"
 
-.PHONY: eco views picture-routed ci model signoff floorplan pdn scan place stitch dplace cts route final finish picture check clean FORCE
+.PHONY: eco views picture-routed ci model signoff signoff-rss floorplan pdn scan place stitch dplace cts route final finish picture check clean FORCE
 
 # stages
 # Each stage saves a database. Its stamp holds the hash of its inputs, and

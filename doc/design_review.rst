@@ -6,19 +6,21 @@ work, in three passes that each looked for one kind of failure: ordinary
 operation, limits and mode changes, and the budgets. A second review of the
 plan added six cases (R2-1 to R2-6), and the review of the routed design
 and its checks before the final sign-off added five (R3-1 to R3-5). The
-release 1.1 change (``UPLINK_OFF``) went with the requirements to a reviewer
-who had no part in it, who worked mode changes mid-slot, a core reset with
+release 1.1 change (``UPLINK_OFF``) was reviewed against the requirements
+apart from its design work, working mode changes mid-slot, a core reset with
 bits set, the self uplink's bit, every bit set and a toggle every slot through
 the specification, and found R4-1 to R4-10. Its testbench found R4-11. The
 plan's section on the derivative ``rss64`` was reviewed as the plan was, and
 gave DR-13 to DR-15. The specification change for ``rss64`` (size, ports,
 floorplan, grant pipeline and latency at eight rows a bank, ``UPLINK_OFF`` at
-64 racks, and how the three levels are built) went with the requirements to
-a reviewer who had no part in it. The reviewer recomputed the outline, pin
+64 racks, and how the three levels are built) was reviewed
+against the requirements apart from its design work. The review recomputed the outline, pin
 counts, straps, slot bound, relay drain and word fields, walked an uplink out
 of service and a slot through the grant pipeline at 64 racks, and found R5-1
 to R5-8. The steady-state measurement of the throughput and the comparison
-of the testbench's forms for ``rss64`` found R6-1 and R6-2. Each finding below was worked as a
+of the testbench's forms for ``rss64`` found R6-1 and R6-2. Verification of
+release 1.1 and ``rss64`` at the ports and of the routed clock check found
+R7-1 to R7-4. Each finding below was worked as a
 concrete case, and the plan was fixed as shown. Bench runs are named by their
 ``+test=`` argument (see ``tests/README.rst``), and model checks by their
 file in ``model/``.
@@ -457,3 +459,55 @@ register, port and SRAM read budgets.
      - ``make rss64-traces``: equal port traces of ``workload``,
        ``workload_window`` and ``workload_off`` for the RTL in both
        simulators and the flattened RTL; ``make rss64-traces-bad``
+   * - R7-1
+     - Neighbors whose pulses lead by 4 cycles send their offer words in
+       ``P`` to ``P+7``. The transmit port was emptied at ``slot_start`` with
+       its ready low in ``P+3``, the one cycle in which the offer bus shows
+       bank 0, so the block's own offers left in ``P+12`` to ``P+19`` and
+       its first accept word 13 cycles after the last offer word, and more
+       with longer leads (``early_offers`` read 14 with a lead of 4 and 20
+       with a lead of 15 on the release 1.1 RTL).
+     - serious
+     - The port takes a word in the cycle after it is emptied, so the first
+       offer word leaves in ``P+4``. The latency counts from the later of
+       the last offer word and ``P``, since no block can answer offers that
+       all came before its own pulse within 12 cycles of them.
+     - ``early_offers``
+   * - R7-2
+     - The enable is cleared after a slot start and set again so that the
+       first slot after it has the number of a slot from before. The first
+       slot writes its zero totals into one reservation table, the other
+       still holds totals from before the disable with a matching tag, and
+       the second slot reads that one: bank 0 granted nothing where 5, 11
+       and then zero were due.
+     - serious
+     - The first slot after the enable drops both tables.
+     - ``reenable_grants``
+   * - R7-3
+     - While the enable is clear no slot starts, so nothing ended the life
+       of kept control words. Offer words of a leading neighbor kept from
+       ``D`` pulses earlier stood for the first slot after the enable, which
+       then started bank 0 early and counted one missing word where eight
+       were missing. Link-credit words judged against the held slot number
+       were loaded as credits of the first slot, whose neighbors had sent
+       none, and descriptors to those neighbors left without a link credit.
+     - serious
+     - Uplinks judge and age control words by the latest pulse, also one
+       that starts no slot, and load or drop next-slot link credits there.
+       The specification and the interface state which words count in the
+       first slot after the enable.
+     - ``kept_offers``, ``kept_credits``
+   * - R7-4
+     - The routed-design check took a clock net that reaches only clock-gate
+       inputs for a leaf, so the layer check never read these nets, and the
+       router's clock layer range, which counts a gate input as a register
+       pin, left them on the signal layers. Routed from the clock tree of
+       the release 1.2 layout without a setting of its own, 210 of 2,144
+       trunk nets run below M6 beyond pin access.
+     - serious
+     - The check lists these nets as trunks. The router holds every trunk
+       net to M6 and M7 by its own per-net setting
+       (``tools/route_layers.tcl``), and no tree wire spans more than 50 um,
+       so that the longer gated subtrees keep the clock transition limit.
+     - ``make check-routed``; ``make check-routed-gates-bad``
+

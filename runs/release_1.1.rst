@@ -103,7 +103,8 @@ Open items
   1.1 bench keeps 0.98.
 - Found later, in steady state: the release 1.1 function was run at 48
   racks with the sustained runs of the ``rss64`` testbench
-  (``tests/cases/release11_sustained.patch``, ``make sustain48-seeds``).
+  (``tests/cases/release11_sustained.patch`` and ``make sustain48-seeds`` at
+  commit ``48e379d``).
   With neighbors at the rated load, 19 of seeds 1 to 100 stall local
   enqueue for one to twelve cycles over 32 slots (lowest 0.994, seed 1
   reads 1.000; relay enqueue 1.067 to 1.160, dequeue 2.080 to 2.176), through
@@ -113,3 +114,15 @@ Open items
   depths, the dequeue order and the bank port (1.0, 1.888 and 2.888): link
   credits wait behind relay words held at the receive ports (specification,
   section Sustained throughput at 64 racks). The release is not changed.
+- Found later, by verification at the ports: exchange latency exceeds 12
+  cycles when the neighbors' offers arrive early (the run ``early_offers``
+  of commit ``a514955`` read 14 cycles on the release 1.1 RTL with a lead of
+  4, and 20 with the largest lead of 15), because the first offer word
+  leaves in ``P+12``;
+  after a disable the second slot can read a stale reservation table; and
+  offer words and link credits kept while no slot runs count in the first
+  slot after the enable, which can send a delivery-class descriptor without
+  a link credit. The routed-design check did not list the clock nets into
+  clock-gate inputs as trunks, so their layers were not checked.
+  Release 1.2 repairs all four (``doc/design_review.rst``, R7-1 to R7-4).
+  The release is not changed.
