@@ -47,8 +47,8 @@ Every layer the block uses is blocked over the whole die in the abstract
 Pins
 ----
 
-Signal pins sit on three layers along the four edges, as placed in layout
-``rss8``. Positions run from west
+Signal pins sit on three layers along the four edges, as placed in layouts
+``rss8`` and ``rss18`` alike. Positions run from west
 to east on the north and south edges and from south to north on the west and
 east edges.
 
@@ -127,8 +127,8 @@ the models can be balanced to the block's registers rather than to its pins.
 
 Every port budget in ``rss_func.sdc`` counts from the mean clock arrival at
 the block's registers, not from the clock pin. The SDC names the register
-nearest that mean (``queue[4].bank.credit[49]`` for ``clk`` and
-``slave.access_wdata[5]`` for ``hclk`` in layout ``rss8``) as the reference pin
+nearest that mean (``uplink[2].slice.accept_word[2][14]`` for ``clk`` and
+``slave.access_wdata[7]`` for ``hclk`` in layout ``rss18``) as the reference pin
 of each input and output delay. Seen from the pin, a budget is therefore
 shifted by the mean arrival (``clk_arrival``, ``hclk_arrival``). The chip
 meets the budgets when its own registers on these paths are clocked at the
@@ -195,9 +195,9 @@ Scan
 
 Full scan uses nine chains. Each chain runs from ``scan_in[n]`` to
 ``scan_out[n]``. The kit's scan flop has only an inverted output, so a chain
-of odd length inverts and one of even length does not: chains 3 and 7 (3,606
-flops) pass their data through true, the others invert. The order of the
-flops is in ``scan_chains.txt`` beside the final layout.
+of odd length inverts and one of even length does not: in layout ``rss18``
+chain 0 (3,608 flops) passes its data through true, the others invert. The
+order of the flops is in ``scan_chains.txt`` beside the final layout.
 
 .. list-table::
    :header-rows: 1
@@ -205,12 +205,12 @@ flops is in ``scan_chains.txt`` beside the final layout.
    * - Chains
      - Clock
      - Flops per chain
-   * - 0, 1, 2, 4, 5, 6
+   * - 0
      - clk
-     - 3,605
-   * - 3, 7
+     - 3,608
+   * - 1 to 7
      - clk
-     - 3,606
+     - 3,609
    * - 8
      - hclk
      - 101
@@ -270,30 +270,34 @@ database:
 
 ``make views-check`` compares the slow model with the routed block.
 
-Release 1.1
------------
+Releases 1.1 and 1.2
+--------------------
 
-Release 1.1 adds the ``UPLINK_OFF`` register (0x118, ``doc/interface.rst``)
-as an ECO on the routed database of release 1.0. Ports, pins, the outline,
-the placement of every release 1.0 cell (537 fill and decap cells aside)
-and the clock tree are unchanged, so the chip needs no change at the
-block's edge:
+Release 1.1 added the ``UPLINK_OFF`` register (0x118, ``doc/interface.rst``)
+as an ECO on the routed database of release 1.0, with the abstract of
+release 1.0 and constraints that differ only in the register named as the
+reference of the mean clock arrival.
 
-- The abstract ``rss.lef`` is the same file.
-- ``rss_func.sdc`` and ``rss_shift.sdc`` differ only in the register named
-  as the reference of the mean clock arrival, whose mean is the same, 320.5
-  ps for ``clk`` and 100.9 against 100.8 ps for ``hclk`` at SS.
-- ``make eco-views`` writes the new GDS, netlist, SPEF and Liberty of the
-  three corners to ``build/eco/views/``, and these replace release 1.0's in
-  the chip's database and flat timing.
-- Chains 3 and 4 grow to 3,614 and 3,619 flops, and ``scan_chains.txt``
-  beside the release 1.1 layout gives their order. Test patterns are made
-  again from the release 1.1 netlist.
-- Software writes ``UPLINK_OFF`` after every core reset, before it sets the
-  enable in ``CTRL``, since the reset clears it.
+Release 1.2 is the release 1.1 function with three repairs of the slot
+exchange (``doc/design_review.rst``, R7-1 to R7-3), laid out anew from
+synthesis by the same scripts, at the same outline, with every clock trunk
+net routed on M6 and M7. For the chip:
 
-The figures below are release 1.0's. Release 1.1 keeps them within the
-differences listed in ``runs/eco_uplink_off.rst``.
+- The abstract ``rss.lef`` is the same file as in releases 1.0 and 1.1
+  (the block's pins, blockages and supply columns are unchanged).
+- The clock trees are new and about 50 ps longer, because no tree wire spans
+  more than 50 um. ``clk_arrival``, ``clk_tree_*`` and the register named
+  as the reference of the mean arrival in ``rss_func.sdc`` and
+  ``rss_shift.sdc`` change (`Figures`_), so the chip's clock tree is
+  balanced again to the release 1.2 models.
+- ``make views`` writes the GDS, netlist, SPEF, Liberty of three corners and
+  the constraints to ``build/rss/views/``, and they replace those of the
+  earlier releases in the chip's database and flat timing.
+- ``scan_chains.txt`` beside the layout gives the new chain order, and test
+  patterns are made again from the release 1.2 netlist.
+- Software needs no change. The first offer word of a slot now leaves in
+  ``P+4``, and exchange latency counts from the later of the last offer word
+  and the pulse (:doc:`interface`, section Slot timing at the ports).
 
 Figures
 -------
@@ -307,69 +311,72 @@ Figures
      - Run
    * - ``setup_slack``
      - setup slack at SS aged, functional and shift modes
-     - +41.1 ps, +164.5 ps
-     - sign-off, ``rss8``
+     - +14.4 ps, +173.9 ps
+     - sign-off, ``rss18``
    * - ``hold_slack``
      - hold slack, worst corner (FF)
-     - +14.3 ps
-     - sign-off, ``rss8``
+     - +12.5 ps
+     - sign-off, ``rss18``
    * - ``clk_arrival``
      - mean ``clk`` arrival at the registers, SS, TT, FF
-     - 335, 240, 192 ps
-     - sign-off, ``rss8``
+     - 394, 281, 224 ps
+     - sign-off, ``rss18``
    * - ``clk_arrival``
      - the same at SS, views session
-     - 320.5 ps
-     - views, ``rss8``
+     - 374.0 ps
+     - views, ``rss18``
    * - ``hclk_arrival``
      - mean ``hclk`` arrival at the registers, SS, TT, FF
-     - 110, 77, 61 ps
-     - sign-off, ``rss8``
+     - 112, 79, 62 ps
+     - sign-off, ``rss18``
    * - ``hclk_arrival``
      - the same at SS, views session
-     - 100.8 ps
-     - views, ``rss8``
+     - 104.1 ps
+     - views, ``rss18``
    * - ``clk_tree_*``
      - ``clk`` clock tree path in the models, min to max, SS, TT, FF
-     - 281.4 to 334.2, 210.3 to 249.3, 168.2 to 203.0 ps
-     - views, ``rss8``
+     - 336.3 to 393.1, 249.7 to 290.7, 199.1 to 233.6 ps
+     - views, ``rss18``
    * - ``hclk_tree_*``
      - ``hclk`` clock tree path in the models, min to max, SS, TT, FF
-     - 91.7 to 104.7, 66.6 to 75.2, 52.5 to 60.2 ps
-     - views, ``rss8``
+     - 94.0 to 108.4, 68.3 to 77.3, 53.9 to 61.2 ps
+     - views, ``rss18``
    * - ``clock_skew``
      - skew between registers, ports' registers from the mean
-     - 39 ps, 23 ps
-     - sign-off, ``rss8``
+     - 31 ps, 13 ps
+     - sign-off, ``rss18``
    * - ``model_error``
      - slow model less routed block, worst of three ports
-     - 4.2 ps pessimistic (``dlv_desc[54]`` setup)
-     - views check, ``rss8``
+     - 4.6 ps pessimistic (``dlv_desc[38]`` setup)
+     - views check, ``rss18``
    * - ``power``
-     - power on the workload at TT, of which SRAMs (estimate)
-     - 62.50 mW, 35.70 mW
-     - sign-off, ``rss8``
+     - power on the workload at TT, of which SRAMs and clock (estimate)
+     - 62.93 mW, 35.69 mW, 9.76 mW
+     - sign-off, ``rss18``
    * - ``leakage``
      - leakage at TT
      - 1.09 mW
-     - sign-off, ``rss8``
+     - sign-off, ``rss18``
    * - ``ir_block``
-     - static drop in the block, VDD and VSS (estimate)
-     - 1.134% (7.94 mV) on VSS, 1.125% (7.87 mV) on VDD
-     - sign-off, ``rss8``
+     - static drop in the block, worst rail (estimate)
+     - 1.134% (7.94 mV)
+     - sign-off, ``rss18``
    * - ``ir_left``
      - rest of the 3% limit for the chip's grid (estimate)
      - 1.87% (13.1 mV)
-     - from ``ir_block``, ``rss8``
+     - from ``ir_block``, ``rss18``
    * - scan chains
      - flops on each chain
      - as in `Scan`_
-     - ``scan_chains.txt``, ``rss8``
+     - ``scan_chains.txt``, ``rss18``
+
+The clock tree paths are the models' values for a rising clock edge at the
+smallest input slew. ``runs/release_1.2.rst`` compares them with release 1.0's.
 
 Derivative rss64
 ----------------
 
-``rss64`` is the function of release 1.1 at 64 racks, with deeper local
+``rss64`` is the function of ``rss`` release 1.2 at 64 racks, with deeper local
 buffers in its enqueue crossbar, a hard macro of its own with its own
 synthesis and layout (:doc:`specification`, section Derivative rss64).
 Neither block can stand in for the other, so every view of the derivative
@@ -421,8 +428,8 @@ chip sees these differences:
      - counts modulo 6, a schedule cycle of six slots
      - counts modulo 8, a schedule cycle of eight slots
 
-The pin positions and straps are those of run ``r64d``, the layout of the
-frozen RTL at its fixed outline. The pins are placed from the outline by the
+The pin positions and straps are those of runs ``r64d`` and ``r64f``, the
+layouts at the fixed outline. The pins are placed from the outline by the
 same rules as in ``rss``, so they hold for every layout of ``rss64`` at this
 size. The west and east edges carry 89 and 19 signal pins in both blocks.
 
@@ -431,7 +438,7 @@ A slot generator reused from the ``rss`` chip would never give slots 6 and
 relay queues would fill and drop, and their local queues would never drain
 directly.
 
-Software drives ``rss64`` as ``rss`` release 1.1, with rack numbers 0 to 63
+Software drives ``rss64`` as ``rss`` release 1.2, with rack numbers 0 to 63
 and slot numbers 0 to 7. ``ID`` reads 0x5253_5301 in both blocks, so the
 chip's address map, not the register, tells them apart, and firmware takes
 the rack count from the chip's configuration. The changes at the
@@ -463,8 +470,9 @@ models, not to those of ``rss``.
 The port budgets are those of `Clocks`_ in both modes (:doc:`specification`,
 section Derivative rss64). They count from the mean arrival at the
 registers of ``rss64``, and ``rss64_func.sdc`` and ``rss64_shift.sdc`` name
-``uplink[6].slice.transmit_fifo.entry[0][43]`` for ``clk`` and
-``crossing.flag_synchroniser.first`` for ``hclk`` as the reference pins.
+``queue[3].bank.credit[123]`` for ``clk`` and
+``crossing.acknowledge_synchroniser.first`` for ``hclk`` as the reference
+pins (layout ``r64f``).
 Seen from the pins, a budget is shifted by ``clk_arrival`` or
 ``hclk_arrival``.
 
@@ -493,7 +501,7 @@ throughput of ``rss64`` was measured with 64-cycle slots.
 Uplinks out of service at 64 racks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``UPLINK_OFF`` (0x118) is written as in release 1.1. An uplink out of
+``UPLINK_OFF`` (0x118) is written as in ``rss``. An uplink out of
 service meets eight racks in a cycle of slots, where it meets six in
 ``rss``, and the relay space of these eight destinations reads as full.
 The relay drain capacity falls from 1,008 to 880 descriptors per cycle of
@@ -506,11 +514,11 @@ Scan of rss64
 ~~~~~~~~~~~~~
 
 The nine chains keep their pins and clocks, eight on ``clk`` and one on
-``hclk``, and together hold the 33,921 flops of ``rss64``. Their order is
+``hclk``, and together hold the 33,928 flops of ``rss64``. Their order is
 in ``scan_chains.txt`` beside the layout of ``rss64``, and test patterns are
 made from the ``rss64`` netlist. Each scan flop inverts, so a chain of odd
-length inverts and one of even length does not. Chains 0, 2, 4, 6 and 8
-invert, and chains 1, 3, 5 and 7 do not.
+length inverts and one of even length does not. In layout ``r64f`` chains 2,
+5, 7 and 8 invert, and chains 0, 1, 3, 4 and 6 do not.
 
 Figures of rss64
 ~~~~~~~~~~~~~~~~

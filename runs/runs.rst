@@ -329,6 +329,29 @@ cell area after the last stage reached, without fill.
      - 0 by sign-off in 135 of 672 windows (566 with ten more draws)
      - 31,063.8; 55.8% utilization routed
 
+   * - rss18
+     - release 1.2 RTL, 122,009 cells; clock trunks held to M6 and M7, tree
+       wires within 50 um
+     - 292.0 x 185.8 (release 1.0 outline)
+     - GDS, whole sign-off with ``--record``: SIGNOFF PASS, 28 passed, 139
+       min; every own check passed
+     - sign-off +14.4
+     - 0
+     - sign-off +12.5
+     - 0
+     - 0 by sign-off in 114 of 570 windows
+     - 26,391.8; 56.7% utilization routed
+   * - r64f
+     - release 1.2 RTL at 64 racks, 145,022 cells; flow as ``rss18``
+     - as r64d
+     - GDS; every own check passed; whole sign-off started
+     - global route +17.1
+     - 0
+     - global route +2.6
+     - 0
+     - 0 by the router
+     - 56.3% utilization routed
+
 Records
 -------
 
@@ -352,6 +375,7 @@ Records
 - ``eco_uplink_off.rst``: the release 1.1 change on the routed release 1.0
   database, runs ``eco1`` to ``eco4``.
 - ``release_1.1.rst``: the release 1.1 run ``rss11`` from a clean checkout.
+- ``release_1.2.rst``: release 1.2, runs ``rss18`` and ``r64f``.
 - ``release_1.0.rst``: release 1.0 and its sign-off runs.
 - ``rss64_first_pass.rst``: the derivative ``rss64`` from its first
   synthesis to its RTL freeze and outline, runs ``r64a`` to ``r64d``.

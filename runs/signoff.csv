@@ -1,24 +1,25 @@
 name,figure,value
-rss,bench_delivery_per_cycle,0.988
-rss,bench_dequeue_per_cycle,2.173
-rss,bench_exchange_latency_cycles,10
+rss,bench_delivery_per_cycle,1.052
+rss,bench_dequeue_per_cycle,2.434
+rss,bench_exchange_latency_cycles,4
 rss,bench_local_enqueue_per_cycle,1
-rss,bench_relay_enqueue_per_cycle,1.542
+rss,bench_relay_drain_per_cycle,1.381
+rss,bench_relay_enqueue_per_cycle,1.625
 rss,bench_window_end_ns,1886
 rss,bench_window_start_ns,682
-rss,cell_area_um2,26327.5
+rss,cell_area_um2,26391.8
 rss,core_area_um2,52202.5
 rss,die_area_um2,54247.9
-rss,excepted_endpoints,644
+rss,excepted_endpoints,676
 rss,exceptions,10
-rss,hold_slack_ns,0.014297
+rss,hold_slack_ns,0.012522
 rss,max_delays_ns,1.176
 rss,period_ns,1.176
-rss,power_mw,62.4987
-rss,setup_slack_ns,0.041094
-rss,synth_cells,121885
-rss,timed_endpoints,120278
-rss,wire_length_um,966376
+rss,power_mw,62.9291
+rss,setup_slack_ns,0.014377
+rss,synth_cells,122009
+rss,timed_endpoints,120390
+rss,wire_length_um,958725
 rss64,bench_delivery_per_cycle,1.1
 rss64,bench_dequeue_per_cycle,2.137
 rss64,bench_exchange_latency_cycles,10

@@ -1,0 +1,164 @@
+Release 1.2
+===========
+
+Release 1.2 of ``rss`` is the release 1.1 function with three repairs of the
+slot exchange and with every clock trunk net routed on M6 and M7
+(``doc/design_review.rst``, R7-1 to R7-4). Unlike release 1.1 it is not an
+ECO: synthesis and every layout stage ran anew from ``rtl/``, with the
+scripts and outline of release 1.0, in run ``rss18``. The same RTL at 64
+racks was laid out as ``rss64`` in run ``r64f``.
+
+Repairs and their runs
+----------------------
+
+Each repair has a testbench run that fails on the RTL without it and passes
+with it, at 48 and at 64 racks. The runs joined three of sign-off's twelve
+bench runs of each level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Run
+     - Without the repair
+     - With it
+   * - first offer word in ``P+12``, exchange latency over 12 with early
+       offers
+     - ``early_offers``
+     - latency 14 cycles at a lead of 4, 20 at 15 (48 racks)
+     - at most 12, counted from the later of the last offer and ``P``
+   * - stale reservation table in the second slot after the enable
+     - ``reenable_grants``
+     - grants below the exact rule (110 errors at 48 racks, 140 at 64)
+     - every grant exact in the first two slots, for 1 to ``D`` ignored
+       pulses
+   * - offers kept while no slot runs
+     - ``kept_offers``
+     - ``CNT_MISSING`` 3 for 8 missing words
+     - 8 counted
+   * - link credits kept while no slot runs
+     - ``kept_credits``
+     - descriptors to neighbors without a link credit
+     - none sent
+
+The trunk check's bad input, ``make check-routed-gates-bad`` (the layout
+routed again from its clock tree without the router's per-net setting),
+fails with 210 of 2,144 trunk nets below M6 beyond pin access.
+
+Run rss18
+---------
+
+``make final finish views`` of the sources and flow of commit ``a9c3a8a``, then
+``signoff run signoff/rss.toml --record -j 4``: 139 minutes, memory in use
+on the machine at most 36.8 GB of 47 (with other jobs beside it), the
+sign-off process at most 22.9 GB. The DEF has the SHA-256
+``98fea2e60ebace60``. A clean checkout of commit ``76d6769`` (run from an
+empty ``build/``) built the same DEF in 11 minutes.
+
+::
+
+  PASS  lock, design, size, placement, structure, crossings, grid,
+        coverage, lvs, macros, equiv, bench, electrical, parasitics,
+        slack, corners, rtl, power, ir, gatesim, routing, exceptions,
+        constrained, clocks, sdc, drc, mutants, goals
+  N/A   record       21 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS rss: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+  pass  utilization 56.7% (goal 56%, within 2 points)
+  pass  SLVT share 0.1% of 207018 instances (at most 35%)
+  pass  transition limits: 0 pins over
+  pass  clock clk skew 35.8 ps at 28879 registers, insertion 375.6 to 411.4 ps, no derates (at most 60 ps)
+  pass  clock hclk skew 8.2 ps at 101 registers, insertion 109.0 to 117.2 ps, no derates (at most 60 ps)
+  pass  SRAM clock arrivals 428.1 to 443.4 ps in the registers' span of 418.5 to 458.2 ps (late, rising); outside: none
+  pass  clock trunks below M6 only for pin access: 2144 nets
+  SCAN SHIFT PASS: 9 chains, 1422 clock gates on their test enable
+  RESET X PASS
+
+.. list-table:: Release 1.0 (``rss8``) against release 1.2 (``rss18``)
+   :header-rows: 1
+
+   * - Figure
+     - 1.0
+     - 1.2
+   * - Setup at SS aged, ``func``, ``shift``
+     - +41.1 ps, +164.5 ps
+     - +14.4 ps, +173.9 ps
+   * - Hold, worst corner (FF fresh), and at SS aged
+     - +14.3 ps, +28.0 ps
+     - +12.5 ps, +32.8 ps
+   * - Mean ``clk`` arrival at SS, TT, FF
+     - 335, 240, 192 ps
+     - 394, 281, 224 ps
+   * - Clock skew (sign-off), ports' registers from the mean
+     - 39 ps, 23 ps
+     - 31 ps, 13 ps
+   * - Synthesized cells, registers
+     - 121,893, 28,943
+     - 122,009, 28,972
+   * - Routed utilization
+     - 56.6%
+     - 56.7%
+   * - Local, relay, dequeue per cycle, exchange latency (``workload``)
+     - 1.000, 1.542, 2.173, 10 cycles
+     - 1.000, 1.625, 2.434, 4 cycles
+   * - Power on the workload, of which SRAMs and clock, leakage (TT)
+     - 62.50 mW, 35.70 mW
+     - 62.93 mW, 35.69 mW, 9.76 mW, 1.09 mW
+   * - Static IR drop
+     - 1.134%
+     - 1.134% (7.94 mV)
+   * - Coverage, mutants
+     - 98.3% lines, 97.0% branches; 30 of 30, 20 of 20
+     - 98.3% lines, 97.1% branches; 30 of 30, 20 of 20
+   * - DRC, LVS
+     - 0 in 114 windows; 7 of 7
+     - 0 in 114 windows; 7 of 7
+
+The setup slack fell by 27 ps. The clock tree keeps each wire within 50 um
+(``flow/cts.tcl``), so the core tree is about 55 ps longer, and the 5% OCV
+and 7% aging derates on the uncommon part of the longer clock paths take
+part of the margin.
+
+The views check (``make views-check``) gives the slow model within 4.6 ps
+of the routed block (``dlv_desc[38]`` setup, pessimistic), and the abstract
+``rss.lef`` equals the one built at commit ``cd43365``.
+
+Run r64f
+--------
+
+``make rss64-layout rss64-views`` of the same RTL at 64 racks built the DEF
+``315c1308258b2532``, at 56.3% routed utilization, with every own check
+passing:
+
+::
+
+  pass  utilization 56.3% (goal 56%, within 2 points)
+  pass  SLVT share 0.1% of 246035 instances (at most 35%)
+  pass  transition limits: 0 pins over
+  pass  clock clk skew 38.5 ps at 33835 registers, insertion 381.1 to 419.5 ps, no derates (at most 60 ps)
+  pass  clock hclk skew 4.9 ps at 101 registers, insertion 114.8 to 119.7 ps, no derates (at most 60 ps)
+  pass  SRAM clock arrivals 430.7 to 449.0 ps in the registers' span of 425.2 to 467.8 ps (late, rising); outside: none
+  pass  clock trunks below M6 only for pin access: 2441 nets
+  SCAN SHIFT PASS: 9 chains, 1586 clock gates on their test enable
+  RESET X PASS
+
+Its whole sign-off (``signoff run signoff/rss64.toml --record -j 4``) was
+started after ``rss18`` had ended.
+
+Not done or open
+----------------
+
+- No ``signoff run signoff/rss.toml --release`` was made on ``rss18``: its
+  whole sign-off took 139 minutes, and the machine's time went to the whole
+  sign-off of ``rss64``. ``signoff/pending`` holds no row of ``rss``, so the
+  release bars add nothing that ``rss18`` did not check but the comparison
+  of its figures with ``runs/signoff.csv``, which ``rss18`` wrote.
+- DRC ran on the 114 windows of sign-off's default draw of the release 1.2
+  GDS, of 570. No more draws were made.
+- The testbench of ``rss`` keeps the bound of 0.98 on ``workload_off``.
+  At the rated load in steady state 24 of 100 seeds stall local enqueue at
+  the six-entry crossbar buffers, and saturated traffic misses its derived
+  bounds (README, Weaknesses of release 1.2).
+- Local CI (``.ci/run`` from a clean worktree) was not run in this session.
+  Its flow, equivalence, floorplan, reset and flow-check steps were run one
+  by one on both levels and passed.
