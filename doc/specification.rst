@@ -959,10 +959,11 @@ during a core reset, is proved to change no output of the grant engine
 (``make rss64-mutant98``, described in the testbench runs of ``tests/``).
 
 Sign-off allows twelve runs. They are ``workload``, ``workload_window``,
-``slot_boundary`` with ``delivery_stall``, ``offers`` with ``reservation``,
-``core_reset`` with ``fabric_reset``, ``enq_full`` with ``bank_burst`` and
-``fill_drain``,
-``registers`` with ``uplink_off_register``, ``uplink_out``, ``errors``,
+``slot_boundary`` with ``delivery_stall`` and ``reenable_grants``,
+``offers`` with ``reservation`` and ``early_offers``, ``core_reset`` with
+``fabric_reset``, ``enq_full`` with ``bank_burst`` and ``fill_drain``,
+``registers`` with ``uplink_off_register``, ``uplink_out`` with
+``kept_offers`` and ``kept_credits``, ``errors``,
 ``errors`` as rack 14, ``workload_off`` and ``random``. The run
 ``workload_saturated`` misses its bounds and is run by ``make
 rss64-sustained`` outside sign-off, as a listed miss. Two tops of the

@@ -49,6 +49,15 @@ Slot information (``rss_slot``, reg, to every core unit)
    * - ``neighbor``
      - 48
      - neighbor rack of each uplink, 6 bits each
+   * - ``pulse_tick``
+     - 1
+     - strobe in cycle ``P+2`` of every ``slot_pulse``, also one that starts
+       no slot
+   * - ``pulse_num``, ``pulse_prev``, ``pulse_next``
+     - 3 each
+     - number of the latest pulse and its neighbors modulo ``D``; equal to
+       ``slot_num``, ``slot_prev`` and ``slot_next`` while a slot runs. The
+       uplinks take these in place of the slot numbers
 
 Configuration (``rss_regs``, reg)
 ---------------------------------
@@ -136,7 +145,11 @@ not held up behind relay traffic.
 The offer bus is valid from the cycle after ``slot_start`` until the next
 ``slot_start``, and shows bank ``(n mod 8)`` in the ``n``-th cycle. A slice
 takes bank ``b`` into its transmit port register when it has sent banks 0 to
-``b-1`` of the slot and the register is free, so it sends them in order.
+``b-1`` of the slot and the register is free, so it sends them in order. The
+port register is emptied at ``slot_start`` with its ready held high, so it
+takes bank 0 in the first cycle of the bus and the offer words leave in
+``P+4`` to ``P+11``. Offer words kept by the slice and the link credits kept
+for the next slot age at every ``pulse_tick``.
 
 ``gnt_valid`` comes once per bank and slot, and the slice keeps the word until
 it is sent. A word for a slice that is not connected is ignored.
