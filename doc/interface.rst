@@ -441,7 +441,7 @@ Requests that meet
 Derivative rss64
 ----------------
 
-``rss64`` is the function of release 1.1 at 64 racks, so ``D`` is 8 (see
+``rss64`` is the function of ``rss`` at 64 racks, so ``D`` is 8 (see
 :doc:`specification`, section Derivative rss64). Its ports, registers,
 handshakes and rules are those above, with ``UPLINK_OFF`` present, except
 for what the table lists. ``enq_full`` is the only port whose width
@@ -491,6 +491,6 @@ levels, so software tells them apart by the chip's address map and not by
 the register.
 
 Inside the block, the enqueue crossbar of ``rss64`` buffers ten local
-descriptors per bank where release 1.1 buffers six. No rule at the ports
+descriptors per bank where ``rss`` buffers six. No rule at the ports
 changes with it. Under relay traffic the input buffer fills less often, so
 ``enq_ready`` is low in fewer cycles than it would be with six.

@@ -627,10 +627,11 @@ them, and they are more frequent with every uplink in service. The 200 draws
 of the table are seeds 1 to 100 in each of the two draw orders described
 below.
 
-The release 1.1 testbench keeps the bound of 0.98 in ``workload_off``. The
-testbench at 64 racks holds the derived bound of 1.0. This is a weakness of release 1.1,
-since the bound is looser than the goal of 1.0 for a reason that does not
-hold. The ``workload`` of releases 1.0 and 1.1 has a weakness of its own: at
+The testbench of ``rss`` keeps the bound of 0.98 in ``workload_off``. The
+testbench at 64 racks holds the derived bound of 1.0. This is a weakness of
+the testbench of ``rss``, since the bound is looser than the goal of 1.0 for
+a reason that does not hold. The ``workload`` of releases 1.0 and 1.1 has a
+weakness of its own: at
 48 racks seed 1 reads a local enqueue of 1.000, but 29 of 100 seeds read
 below the goal of 1.0 (lowest 0.985) in the draw order of the project's
 simulator. At 64 racks the ten-entry buffers of ``rss64`` bring every one of
