@@ -202,8 +202,9 @@ rss64-mutant98-bad: $(R64_SRC)/patched.stamp
 	@python3 tests/mutant98_proof.py --rtl $(R64_SRC)/rtl --work $(R64_BUILD)/mutant98_observable \
 	  --change observable --expect fail && echo "the proof fails on an observable change of the entry"
 
-# DRC of the windows of the rss64 GDS that no complete sign-off draw has
-# checked (runs/drc_coverage_rss64.rst), judged as in the whole sign-off's draw
+# DRC of listed windows of the rss64 GDS, judged as in the whole sign-off's
+# draw; the list names the windows of the r64d GDS that no complete draw
+# checked (runs/drc_coverage_rss64.rst)
 R64_DRC_LEFT := runs/drc_windows_unchecked_rss64.txt
 .PHONY: rss64-drc-rest
 rss64-drc-rest: rss64-layout

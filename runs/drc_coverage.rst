@@ -13,8 +13,9 @@ Result: 566 of the 570 windows were checked by 56 complete sign-off draws
 ``make drc-rest`` ran the flow's ASAP7 deck on them (runs ``rss13d`` and
 ``rss17d``) and found no marker that sign-off judges. No window of the
 release GDS holds a judged marker, so release 1.0 stands and there is no
-release 1.0.1. The four windows stay an open item of sign-off, in
-``signoff/pending`` as ``rss:drc:windows``.
+release 1.0.1. The four windows stayed an open item of sign-off, in
+``signoff/pending`` as ``rss:drc:windows``, until release 1.2 replaced the
+layout of ``rss``.
 
 The GDS
 -------

@@ -10,8 +10,10 @@ Result so far: 566 of the 672 windows were checked by eleven complete
 draws, every one passing with 0 judged markers. 106 windows are not yet
 checked. 65 of them are drawn by probed seeds that were not run as complete
 draws in this session, and 41 were drawn by none of the 75 probed seeds.
-``make rss64-drc-rest`` runs the deck on all 106 and has not been run yet.
-The open item stands in ``signoff/pending`` as ``rss64:drc:windows``.
+``make rss64-drc-rest`` runs the deck on all 106 and was not run. The
+open item stood in ``signoff/pending`` as ``rss64:drc:windows`` until run
+``r64f`` replaced the layout. This record and the window lists serve the
+``r64d`` GDS only, at commit ``48e379d``.
 
 The GDS
 -------
