@@ -142,8 +142,16 @@ passing:
   SCAN SHIFT PASS: 9 chains, 1586 clock gates on their test enable
   RESET X PASS
 
-Its whole sign-off (``signoff run signoff/rss64.toml --record -j 4``) was
-started after ``rss18`` had ended.
+Its whole sign-off (``signoff run signoff/rss64.toml --record -j 4``),
+started after ``rss18`` had ended, was not ended when this record was written: after 125 minutes 19 checks had
+passed and none had failed (``lock``, ``size``, ``design``, ``structure``,
+``placement``, ``grid``, ``crossings``, ``equiv``, ``bench``, ``lvs``,
+``coverage``, ``macros``, ``electrical``, ``parasitics``, ``slack``,
+``corners``, ``power``, ``rtl``, ``gatesim``), with ``ir``, ``routing``,
+the timing audits, ``drc``, ``mutants``, ``goals`` and ``record`` still to
+run. The run was stopped with the session, so ``rss64`` has no whole
+sign-off of this layout and its row of ``runs/signoff.csv`` still holds the
+figures of ``r64e``.
 
 Not done or open
 ----------------
@@ -153,6 +161,8 @@ Not done or open
   sign-off of ``rss64``. ``signoff/pending`` holds no row of ``rss``, so the
   release bars add nothing that ``rss18`` did not check but the comparison
   of its figures with ``runs/signoff.csv``, which ``rss18`` wrote.
+- The whole sign-off of ``r64f`` did not end (above); it is the first run
+  for ``rss64`` in the next session.
 - DRC ran on the 114 windows of sign-off's default draw of the release 1.2
   GDS, of 570. No more draws were made.
 - The testbench of ``rss`` keeps the bound of 0.98 on ``workload_off``.

@@ -344,7 +344,8 @@ cell area after the last stage reached, without fill.
    * - r64f
      - release 1.2 RTL at 64 racks, 145,022 cells; flow as ``rss18``
      - as r64d
-     - GDS; every own check passed; whole sign-off started
+     - GDS; every own check passed; whole sign-off stopped with the
+       session after 19 checks passed, none failed
      - global route +17.1
      - 0
      - global route +2.6
