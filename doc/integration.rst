@@ -588,4 +588,8 @@ Figures of rss64
 
 The clock tree paths are the models' values for a rising clock edge at an
 input slew of 0 ps. The power and the drop come from run ``r64e``, the whole sign-off of the
-same layout with the rated-load workload.
+same layout with the rated-load workload. These figures belong to layout
+``r64d``. The layout of the release 1.2 RTL, ``r64f``, has a longer clock
+tree (``clk`` insertion 381.1 to 419.5 ps by the own check) and no whole
+sign-off yet, so its figures are to replace these once it has one
+(``runs/release_1.2.rst``).
