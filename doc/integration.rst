@@ -532,64 +532,60 @@ Figures of rss64
      - Run
    * - ``setup_slack``
      - setup slack at SS aged, functional and shift modes
-     - +16.2 ps, +88.2 ps
-     - sign-off, ``r64d``
+     - +25.4 ps, +130.1 ps
+     - sign-off, ``r64f``
    * - ``hold_slack``
      - hold slack, worst corner (FF)
-     - +14.4 ps
-     - sign-off, ``r64d``
+     - +10.3 ps
+     - sign-off, ``r64f``
    * - ``clk_arrival``
      - mean ``clk`` arrival at the registers, SS, TT, FF
-     - 343, 246, 198 ps
-     - sign-off, ``r64d``
+     - 400, 285, 228 ps
+     - sign-off, ``r64f``
    * - ``clk_arrival``
      - the same at SS, views session
-     - 328.3 ps
-     - views, ``r64d``
+     - 384.4 ps
+     - views, ``r64f``
    * - ``hclk_arrival``
      - mean ``hclk`` arrival at the registers, SS, TT, FF
-     - 116, 82, 66 ps
-     - sign-off, ``r64d``
+     - 117, 82, 65 ps
+     - sign-off, ``r64f``
    * - ``hclk_arrival``
      - the same at SS, views session
-     - 107.7 ps
-     - views, ``r64d``
+     - 108.2 ps
+     - views, ``r64f``
    * - ``clk_tree_*``
      - ``clk`` clock tree path in the models, min to max, SS, TT, FF
-     - 293.7 to 345.7, 215.0 to 256.6, 170.2 to 206.9 ps
-     - views, ``r64d``
+     - 345.9 to 404.0, 256.2 to 298.1, 204.2 to 238.9 ps
+     - views, ``r64f``
    * - ``hclk_tree_*``
      - ``hclk`` clock tree path in the models, min to max, SS, TT, FF
-     - 97.3 to 112.7, 70.9 to 82.1, 55.8 to 65.3 ps
-     - views, ``r64d``
+     - 96.9 to 110.8, 70.3 to 80.7, 55.5 to 64.8 ps
+     - views, ``r64f``
    * - ``clock_skew``
      - skew between registers, ports' registers from the mean
-     - 33 ps, 13 ps
-     - sign-off, ``r64d``
+     - 37 ps, 16 ps
+     - sign-off, ``r64f``
    * - ``model_error``
      - slow model less routed block, worst of three ports
-     - 4.9 ps pessimistic (``dlv_desc[4]`` setup)
-     - views check, ``r64d``
+     - 4.3 ps pessimistic (``dlv_uplink[0]`` setup)
+     - views check, ``r64f``
    * - ``power``, ``leakage``
      - power on the workload at TT, of which SRAMs, and leakage at TT
        (estimate)
-     - 68.49 mW, 35.70 mW, 1.10 mW
-     - sign-off, ``r64e``
+     - 69.58 mW, 35.70 mW, 1.11 mW
+     - sign-off, ``r64f``
    * - ``ir_block``, ``ir_left``
      - static drop in the block, worst rail, and the rest of the 3% limit
        for the chip's grid (estimate)
-     - 1.129% (7.90 mV), 1.87% (13.1 mV)
-     - sign-off, ``r64e``
+     - 1.129% (7.91 mV), 1.87% (13.1 mV)
+     - sign-off, ``r64f``
    * - scan chains
      - flops on each chain
-     - 4,227 on chains 0, 2, 4 and 6, 4,228 on chains 1, 3, 5 and 7, 101
+     - 4,228 on chains 0, 1, 3, 4 and 6, 4,229 on chains 2, 5 and 7, 101
        on chain 8
-     - ``scan_chains.txt``, ``r64d``
+     - ``scan_chains.txt``, ``r64f``
 
 The clock tree paths are the models' values for a rising clock edge at an
-input slew of 0 ps. The power and the drop come from run ``r64e``, the whole sign-off of the
-same layout with the rated-load workload. These figures belong to layout
-``r64d``. The layout of the release 1.2 RTL, ``r64f``, has a longer clock
-tree (``clk`` insertion 381.1 to 419.5 ps by the own check) and no whole
-sign-off yet, so its figures are to replace these once it has one
-(``runs/release_1.2.rst``).
+input slew of 0 ps. Every figure belongs to layout ``r64f``, the release
+1.2 RTL at 64 racks, and its whole sign-off (``runs/release_1.2.rst``).

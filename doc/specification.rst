@@ -1443,7 +1443,8 @@ For an aspect of 1.6 its height is sqrt(61,508 / 1.6) = 196.07 um, rounded
 to whole steps of eight rows (2.16 um) to 196.560 um (91 steps). Its width
 is 61,508 / 196.560 = 312.92 um, rounded to steps of eight sites (0.432 um)
 to 312.768 um (724 steps). The die adds 2.16 um on each side. Run ``r64d``
-routed the frozen RTL at this outline at 55.8%.
+routed the frozen RTL at this outline at 55.8%, and run ``r64f``, the
+release 1.2 RTL at 64 racks, at 56.3%.
 
 .. list-table::
    :header-rows: 1
@@ -1467,8 +1468,8 @@ routed the frozen RTL at this outline at 55.8%.
      - 75.60 to 117.60 um
      - 79.92 to 121.92 um
    * - Routed utilization
-     - 56.6% (``rss8``)
-     - 55.8% (``r64d``)
+     - 56.7% (``rss18``)
+     - 56.3% (``r64f``)
 
 Sources and build of the levels
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

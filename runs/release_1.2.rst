@@ -142,16 +142,79 @@ passing:
   SCAN SHIFT PASS: 9 chains, 1586 clock gates on their test enable
   RESET X PASS
 
-Its whole sign-off (``signoff run signoff/rss64.toml --record -j 4``),
-started after ``rss18`` had ended, was not ended when this record was written: after 125 minutes 19 checks had
-passed and none had failed (``lock``, ``size``, ``design``, ``structure``,
-``placement``, ``grid``, ``crossings``, ``equiv``, ``bench``, ``lvs``,
-``coverage``, ``macros``, ``electrical``, ``parasitics``, ``slack``,
-``corners``, ``power``, ``rtl``, ``gatesim``), with ``ir``, ``routing``,
-the timing audits, ``drc``, ``mutants``, ``goals`` and ``record`` still to
-run. The run was stopped with the session, so ``rss64`` has no whole
-sign-off of this layout and its row of ``runs/signoff.csv`` still holds the
-figures of ``r64e``.
+Its whole sign-off, ``signoff run signoff/rss64.toml --record --out
+build/signoff/rss64 -j 4`` on the same build (``make rss64-layout
+rss64-views`` found every stage up to date, DEF ``315c1308258b2532``), ran
+alone on the machine for 194 minutes, memory in use at most about 30 GB of
+47:
+
+::
+
+  PASS  lock, size, design, structure, placement, crossings, grid, bench,
+        coverage, equiv, macros, lvs, electrical, parasitics, slack,
+        corners, power, rtl, ir, gatesim, drc, mutants, exceptions,
+        constrained, clocks, sdc, routing, goals
+  N/A   record       28 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS rss64: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  pass mutants:all  100 % (at least 85), 30 of 30 caught (2 others proved equivalent)
+  pass mutants:control  95 % (at least 70), 19 of 20 caught (1 others proved equivalent)
+  note: survivor 98 (control): rss_grant.v:714: 'reserved0[d] <= next_reserved0[d]' stuck at 1, in the logic of grant.reserved0
+  note: the deck ran on 135 of the die's 672 windows; --seed draws others
+
+The survivor is the one of the first pass of ``rss64``: entry 52 of
+``reserved0`` loads its next value during a core reset instead of clearing.
+``make rss64-mutant98`` proved on this RTL that it changes no output of the
+grant engine (65 s), and ``make rss64-mutant98-bad`` failed that proof, as
+it must (``tests/README.rst``).
+
+.. list-table:: ``r64d`` (frozen RTL, sign-off ``r64d``; power, drop and workload of ``r64e``) against ``r64f`` (release 1.2 RTL)
+   :header-rows: 1
+
+   * - Figure
+     - ``r64d``
+     - ``r64f``
+   * - Setup at SS aged, ``func``, ``shift``
+     - +16.2 ps, +88.2 ps
+     - +25.4 ps, +130.1 ps
+   * - Hold, worst corner (FF fresh), and at SS aged
+     - +14.4 ps, +30.1 ps
+     - +10.3 ps, +24.7 ps
+   * - Mean ``clk`` arrival at SS, TT, FF
+     - 343, 246, 198 ps
+     - 400, 285, 228 ps
+   * - Clock skew (sign-off), ports' registers from the mean
+     - 33 ps, 13 ps
+     - 37 ps, 16 ps
+   * - Synthesized cells (sign-off's count)
+     - 145,091
+     - 145,014
+   * - Cell area, routed utilization
+     - 31,063.8 um2, 55.8%
+     - 31,360.4 um2, 56.3%
+   * - Power on the workload at TT, SRAMs, leakage
+     - 68.49 mW, 35.70 mW, 1.10 mW
+     - 69.58 mW, 35.70 mW, 1.11 mW
+   * - Static drop, worst rail
+     - 1.129% (7.90 mV)
+     - 1.129% (7.91 mV)
+   * - Coverage, mutants
+     - 98.3% lines, 97.0% branches; 30 of 30, 19 of 20 (checks run again
+       after the bench's repair, ``runs/rss64_first_pass.rst``)
+     - 98.3% lines, 97.1% branches; 30 of 30, 19 of 20
+   * - DRC, LVS
+     - 0 in 135 windows; 7 of 7
+     - 0 in 135 windows; 7 of 7
+   * - Workload: local, relay, dequeue per cycle, latency
+     - 1.000, 1.126, 2.137, 10 cycles
+     - 1.000, 1.154, 2.164, 4 cycles
+
+The worst setup path in ``func`` runs from ``up_tx_ready[6]`` to a clock
+gate's enable at every corner. The worst hold path, at FF, is a scan path
+(``enqueue.order[17]`` to the scan input of ``enqueue.relay_age[9]``). The
+views check (``make rss64-views-check``) gives the slow model within 4.3 ps
+of the routed block (``dlv_uplink[0]`` setup, pessimistic). The figures of
+``r64f`` replace those of ``r64d`` in the integration notes (section Figures
+of rss64), and its row of ``runs/signoff.csv`` replaces that of ``r64e``.
 
 Not done or open
 ----------------
@@ -161,8 +224,6 @@ Not done or open
   sign-off of ``rss64``. ``signoff/pending`` holds no row of ``rss``, so the
   release bars add nothing that ``rss18`` did not check but the comparison
   of its figures with ``runs/signoff.csv``, which ``rss18`` wrote.
-- The whole sign-off of ``r64f`` did not end (above); it is the first run
-  for ``rss64`` in the next session.
 - DRC ran on the 114 windows of sign-off's default draw of the release 1.2
   GDS, of 570. No more draws were made.
 - The testbench of ``rss`` keeps the bound of 0.98 on ``workload_off``.

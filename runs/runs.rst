@@ -342,16 +342,16 @@ cell area after the last stage reached, without fill.
      - 0 by sign-off in 114 of 570 windows
      - 26,391.8; 56.7% utilization routed
    * - r64f
-     - release 1.2 RTL at 64 racks, 145,022 cells; flow as ``rss18``
+     - release 1.2 RTL at 64 racks, 145,014 cells; flow as ``rss18``
      - as r64d
-     - GDS; every own check passed; whole sign-off stopped with the
-       session after 19 checks passed, none failed
-     - global route +17.1
+     - GDS, whole sign-off with ``--record``: SIGNOFF PASS, 28 passed, 194
+       min; every own check passed
+     - sign-off +25.4
      - 0
-     - global route +2.6
+     - sign-off +10.3
      - 0
-     - 0 by the router
-     - 56.3% utilization routed
+     - 0 by sign-off in 135 of 672 windows
+     - 31,360.4; 56.3% utilization routed
 
 Records
 -------
