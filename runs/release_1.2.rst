@@ -145,8 +145,8 @@ passing:
 Its whole sign-off, ``signoff run signoff/rss64.toml --record --out
 build/signoff/rss64 -j 4`` on the same build (``make rss64-layout
 rss64-views`` found every stage up to date, DEF ``315c1308258b2532``), ran
-alone on the machine for 194 minutes, memory in use at most about 30 GB of
-47:
+alone on the machine for 194 minutes. Memory in use read 20 to 30 GB of 47
+in samples taken every 10 to 30 minutes; the peak was not measured.
 
 ::
 
@@ -230,6 +230,8 @@ Not done or open
   At the rated load in steady state 24 of 100 seeds stall local enqueue at
   the six-entry crossbar buffers, and saturated traffic misses its derived
   bounds (README, Weaknesses of release 1.2).
-- Local CI (``.ci/run`` from a clean worktree) was not run in this session.
-  Its flow, equivalence, floorplan, reset and flow-check steps were run one
-  by one on both levels and passed.
+- No run with the release bars (``--release``) was made on ``r64f``
+  either: its whole sign-off took 194 minutes.
+- Local CI (``.ci/run`` from a clean worktree with an empty ``HOME``) passed
+  its 18 steps at ``12e33d9`` in 1,737 s, and at ``cfab8f3``, whose test
+  script runs the two levels side by side, in 897 s.
